@@ -143,6 +143,7 @@
     if (rx_latency_min != 6 || rx_latency_max != 6 || rx_verdicts[VERDICT_ACCEPT] != 8)
       fail($sformatf("uncontended receive latency %0d to %0d, expected 6", rx_latency_min, rx_latency_max));
     register_map();
+    invalid_qp_commands();
   endtask
 
   // answers of the register map outside its normal use
@@ -170,4 +171,43 @@
     write_reg(REG_GID_CMD, 32'd77);
     wait_gid_command();
     for (int i = 0; i < 4; i++) expect_reg(REG_GID_DATA0 + 12'(4 * i), gid[32 * i +: 32], 32'hFFFF_FFFF, "GID read back");
+  endtask
+
+  // SET_STATE of an invalid QP answers NO_EFFECT whatever QP_COUNT holds, and MIGRATE of one changes nothing
+  task automatic invalid_qp_commands();
+    logic [1:0] result;
+    logic [63:0] primary;
+    logic [63:0] alternate;
+    logic [31:0] words [$];
+    int qpns [$];
+
+    // qp 300 as the sweep left it, count 0; qp 7 loaded invalid after one migration, count 1
+    expect_qp(7, migrate_qp(qp_now(7)));
+    qp_command(OP_MIGRATE, 7, result);
+    if (result !== RESULT_DONE) fail($sformatf("MIGRATE of armed qp 7 result %0d", result));
+    primary = random_av(2, 1'b1);
+    alternate = random_alternate(primary, 3, 1'b1);
+    load_qp(7, primary, alternate, 1'b0, ARMED);
+    qpns = '{300, 7};
+
+    // a matching count and a stale one
+    set_state_register({29'd0, 1'b1, REARM});
+    foreach (qpns[i]) begin
+      for (int stale = 0; stale < 2; stale++) begin
+        set_count_register(32'(qp_now(qpns[i]).count + 8'(stale)));
+        qp_command(OP_SET_STATE, qpns[i], result);
+        if (result !== RESULT_NO_EFFECT)
+          fail($sformatf("SET_STATE of invalid qp %0d with QP_COUNT %0d result %0d, expected NO_EFFECT", qpns[i],
+                         written_count, result));
+      end
+      qp_command(OP_MIGRATE, qpns[i], result);
+      if (result !== RESULT_NO_EFFECT)
+        fail($sformatf("MIGRATE of invalid qp %0d result %0d, expected NO_EFFECT", qpns[i], result));
+    end
+    quiesce();
+    foreach (qpns[i]) check_qp(qpns[i], "commands on an invalid qp");
+    tx_sweep(qpns);
+    collect_events(words);
+    if (words.size() != 1 || words[0] != pending_event())
+      fail($sformatf("events after commands on invalid qps: %p, expected one pending event", words));
   endtask
