@@ -2,7 +2,7 @@ SHELL := /bin/bash
 CONFIG := signoff/skua_apm.toml
 CORES ?= 8
 
-.PHONY: all lint bench function model reset-x ci early signoff clean-signoff
+.PHONY: all lint bench function model reset-x ci early signoff
 
 all: bench
 
@@ -16,7 +16,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/function
 
 model:
 	$(MAKE) -C model
@@ -36,7 +36,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/skua_apm/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: synth floorplan place place-report check-floorplan place-image
+.PHONY: synth floorplan place place-report check-floorplan place-image scan-shift cts grt route finish handoff
 
 synth:
 	TMPDIR=/tmp $(ORFS) synth
@@ -59,3 +59,47 @@ place-image:
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/early
+
+# the scan shift simulation on the stitched, placed netlist
+scan-shift: place
+	NETLIST_ODB=$(PLACED) NETLIST_FILE=build/flow/placed.v openroad -exit -no_init flow/write_netlist.tcl
+	bash tests/scan_shift/run.sh build/flow/placed.v build/scan_shift_placed
+
+cts:
+	TMPDIR=/tmp $(ORFS) cts
+
+grt:
+	TMPDIR=/tmp $(ORFS) grt
+
+route:
+	TMPDIR=/tmp $(ORFS) route
+
+finish:
+	TMPDIR=/tmp $(ORFS) finish
+
+# hand-off files that the sign-off configuration names
+HANDOFF := build/skua_apm
+
+handoff: finish
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/1_2_yosys.v $(HANDOFF)/synth.v
+	cp $(RESULTS)/6_final.odb $(HANDOFF)/final.odb
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/final.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/final.v
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
+
+# sign-off: the command's full run, then the project's own checks. every step runs, and the target
+# fails when any of them fails.
+CHECK_CLOCKS = CHECK_ODB=$(HANDOFF)/final.odb CHECK_SDC=constraints/skua_apm_func.sdc \
+	CHECK_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init flow/check_clocks.tcl
+
+signoff: handoff
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	openroad -python -exit flow/check_floorplan.py $(HANDOFF)/final.odb \
+	  --synchronizers $(RESULTS)/reset_sync_instances.txt || status=1; \
+	bash tests/scan_shift/run.sh $(HANDOFF)/final.v build/scan_shift || status=1; \
+	bash tests/reset_x/run.sh || status=1; \
+	CHECK_CORNER=slow $(CHECK_CLOCKS) || status=1; \
+	CHECK_CORNER=fast $(CHECK_CLOCKS) || status=1; \
+	exit $$status

@@ -608,7 +608,8 @@ Bands
        event queue in the west strip
    * - North band
      - 44.00 um
-     - Receive check, ST macros above their bank channels, GID compare
+     - Receive check, ST macros on their AV macros at the channel mouths, GID
+       compare
 
 The macro band is the height of a 256x128 macro. The north band is as tall
 as the ST macros need, 42 um and 2 um of halo. The south band takes the rest
@@ -686,10 +687,12 @@ beside the AXI and port status pins.
      - Flush with the east core edge, mirrored top to bottom so its read data
        leaves its top towards the receive check in the north band.
    * - ST0 to ST3
-     - R0
-     - west
-     - Stands in the north band centred on its bank channel, pins towards the
-       AV half, since AV and ST share one bank grant.
+     - MY
+     - east, over the channel mouth
+     - Stands in the north band on its AV macro, flush with the AV's east
+       edge, so its pins face the open top of the bank channel. AV and ST
+       share one bank grant. Centred on the channel, it narrowed the mouth to
+       two 3.6 um gaps and global routing overflowed there.
 
 Channels
 --------

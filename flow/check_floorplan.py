@@ -17,12 +17,13 @@ SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 TAP_DISTANCE = 30.0
 SLVT_SHARE_MAX = 0.35
+CHAINS = 16
 
 # role: kit master, orientation, side of the macro that carries the signal pins
 MACROS = {
     "av": ("fakeram_256x128", "MY", "east"),
     "tpl": ("fakeram_256x128", "R0", "west"),
-    "st": ("fakeram7_256x34", "R0", "west"),
+    "st": ("fakeram7_256x34", "MY", "east"),
     "gid": ("fakeram_256x128", "MX", "west"),
 }
 BANKS = 4
@@ -142,7 +143,7 @@ def check_macros(block, macros, halo):
             if overlaps(boxes[first], boxes[second]):
                 fail(f"{first} overlaps {second}")
 
-    # bank groups west to east, ST over its channel, GID at the east end
+    # bank groups west to east, ST on AV at the channel's mouth, GID at the east end
     try:
         for bank in range(BANKS):
             av = boxes[macros[("av", str(bank))].getName()]
@@ -150,8 +151,8 @@ def check_macros(block, macros, halo):
             st = boxes[macros[("st", str(bank))].getName()]
             if not av[2] < tpl[0]:
                 fail(f"bank {bank}: TPL is not east of AV")
-            if not (st[0] >= av[2] and st[2] <= tpl[0] and st[1] >= tpl[3] - 0.01):
-                fail(f"bank {bank}: ST is not above its channel")
+            if not (st[0] >= av[0] and abs(st[2] - av[2]) < 0.06 and st[1] >= av[3] - 0.01):
+                fail(f"bank {bank}: ST does not stand on AV beside its channel")
         gid = boxes[macros[("gid", "")].getName()]
         if any(box[2] > gid[0] for name, box in boxes.items() if "u_gid" not in name):
             fail("GID is not the easternmost macro")
@@ -346,6 +347,84 @@ def check_scan(block, synchronizer_file):
             fail(f"scan enable net {name} is not driven from scan_en")
 
 
+def is_repeater(master_name):
+    return re.match(r"^(BUF|HB|INV)", master_name) is not None
+
+
+def scan_loads(net, depth=0):
+    """Scan inputs and ports that a net reaches through repeaters."""
+    found = [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI" and re.match(r"^SDF[HL]x", inst.getMaster().getName()):
+            found.append(("flop", inst))
+        elif is_repeater(inst.getMaster().getName()) and depth < 16:
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found += scan_loads(output.getNet(), depth + 1)
+    return found
+
+
+def clock_port(net, depth=0):
+    for bterm in net.getBTerms():
+        return bterm.getName()
+    if depth > 32:
+        return None
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A" if is_repeater(master) else None
+        if pin is None or inst.findITerm(pin).getNet() is None:
+            return None
+        return clock_port(inst.findITerm(pin).getNet(), depth + 1)
+    return None
+
+
+def check_chains(block):
+    """Sixteen chains from scan_in to scan_out, 0 to 14 on core_clk and 15 on cfg_clk, every scan flop once."""
+    seen = set()
+    lengths = []
+    for chain in range(CHAINS):
+        bterm = block.findBTerm(f"scan_in[{chain}]")
+        net = bterm.getNet() if bterm is not None else None
+        length = 0
+        clocks = set()
+        end = None
+        while net is not None:
+            loads = [load for load in scan_loads(net) if load[0] == "flop" or load[1].startswith("scan_out")]
+            if len(loads) != 1:
+                fail(f"chain {chain}: {len(loads)} scan loads after {length} flops, expected one")
+                break
+            kind, target = loads[0]
+            if kind == "port":
+                end = target
+                break
+            if target.getName() in seen:
+                fail(f"chain {chain}: {target.getName()} is on a chain already")
+                break
+            seen.add(target.getName())
+            length += 1
+            clocks.add(clock_port(target.findITerm("CLK").getNet()))
+            net = target.findITerm("QN").getNet()
+        if end != f"scan_out[{chain}]":
+            fail(f"chain {chain} ends at {end}, expected scan_out[{chain}]")
+        expected = "cfg_clk" if chain == CHAINS - 1 else "core_clk"
+        if clocks != {expected}:
+            fail(f"chain {chain} is clocked from {sorted(str(c) for c in clocks)}, expected {expected}")
+        lengths.append(length)
+    flops = sum(1 for inst in block.getInsts() if re.match(r"^SDF[HL]x", inst.getMaster().getName()))
+    if len(seen) != flops:
+        fail(f"{flops - len(seen)} scan flops are on no chain")
+    core = lengths[:CHAINS - 1]
+    print(f"chains {lengths}")
+    if core and max(core) - min(core) > 1:
+        fail(f"core chains range from {min(core)} to {max(core)} flops, balanced within one")
+
+
 def check_routing_layers(block):
     for net in block.getNets():
         supply = net.getSigType() in ("POWER", "GROUND")
@@ -390,6 +469,7 @@ def main():
     check_threshold_voltages(block)
     check_pins(block)
     check_scan(block, synchronizer_file)
+    check_chains(block)
     check_routing_layers(block)
 
     if failures:

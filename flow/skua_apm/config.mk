@@ -46,9 +46,20 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_report.tcl
 
 # clock tree
+# a tree of the largest buffers on the upper layers keeps insertion low. without level balancing
+# the registers behind the 65 clock gates came up to 250 ps after the free ones, which took 9,300
+# hold buffers. timing is repaired in the stage's own hook, once the memories are on the tree and
+# the port budgets follow it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing and final report
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
