@@ -48,3 +48,6 @@ mode = "func"
 workload = "test=workload"
 from_ns = "failover_start_ns"
 to_ns = "failover_end_ns"
+# feed points: bumps 50 um apart for each rail, written by flow/power_sources.py
+sources.VDD = [["M9", 11.560, 14.660], ["M9", 11.560, 64.660], ["M9", 11.560, 114.660], ["M9", 54.760, 14.660], ["M9", 54.760, 64.660], ["M9", 54.760, 114.660], ["M9", 117.960, 14.660], ["M9", 117.960, 64.660], ["M9", 117.960, 114.660], ["M9", 162.760, 14.660], ["M9", 162.760, 64.660], ["M9", 162.760, 114.660], ["M9", 205.960, 14.660], ["M9", 205.960, 64.660], ["M9", 205.960, 114.660]]
+sources.VSS = [["M9", 29.960, 39.660], ["M9", 29.960, 89.660], ["M9", 29.960, 139.660], ["M9", 93.160, 39.660], ["M9", 93.160, 89.660], ["M9", 93.160, 139.660], ["M9", 137.960, 39.660], ["M9", 137.960, 89.660], ["M9", 137.960, 139.660], ["M9", 181.160, 39.660], ["M9", 181.160, 89.660], ["M9", 181.160, 139.660], ["M9", 244.360, 39.660], ["M9", 244.360, 89.660], ["M9", 244.360, 139.660]]
