@@ -2,8 +2,8 @@
 skua-apm integration notes
 ==========================
 
-skua-apm is one flat hard block with a die of 265.842 x 158.490 um (core
-261.522 x 154.170 um) and its pins on the south, north and west edges. It
+skua-apm is one flat hard block with a die of 265.842 x 167.940 um (core
+261.522 x 163.620 um) and its pins on the south, north and west edges. It
 needs two related clocks, two asynchronous resets and a power grid above its
 M9 pins. This document gives what the chip around it must provide and what
 each neighbour can rely on. The ports and their cycle timing are given in the

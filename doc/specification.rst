@@ -552,19 +552,21 @@ Core size
 
 The macro row sets the core width. With the narrowest channels it needs
 25 + 4 x (16.72 + 16 + 16.72) + 3 x 2 + 16 + 16.72 = 261.48 um, which the
-0.054 um site grid rounds up to 261.522 um. At 50% starting utilization the
-core needs 20,142 / 0.5 = 40,284 um2, so the height is 40,284 / 261.522 =
-154.03 um, rounded up to 571 rows at 154.170 um. The core is 261.522 x
-154.170 um at 50.0% starting utilization, and the die, with a margin of
-2.16 um, is 265.842 x 158.490 um.
+0.054 um site grid rounds up to 261.522 um. A 1.6:1 core of that width is
+261.522 / 1.6 = 163.45 um tall, rounded up to 606 rows at 163.620 um. The
+core is 261.522 x 163.620 um at 47.0% starting utilization, and the die,
+with a margin of 2.16 um, is 265.842 x 167.940 um.
 
-The outline misses the 1.6:1 aspect of the requirements. It is 1.70:1. At
-this cell area 50% utilization and 1.6:1 cannot both hold, because a core
-1.6 times as wide as tall would be sqrt(40,284 x 1.6) = 253.9 um wide, less
-than the macro row needs, and a 1.6:1 core of the macro row's width would be
-163.5 um tall at 47% utilization. The floorplan script keeps 50% utilization
-and accepts an aspect up to 1.75:1. The synthesized cell area replaced the
-first estimate of 8,000 um2, which had given a core of 266 x 166 um.
+The outline keeps the 1.6:1 aspect of the requirements and misses their 50%
+starting utilization by three points. At this cell area the two cannot both
+hold, because a core 1.6 times as wide as tall at 50% would be
+sqrt(40,284 x 1.6) = 253.9 um wide, less than the macro row needs. The
+first trials kept 50% in a 1.70:1 core 154.17 um tall. Its north band was
+only as tall as the ST macros, which then stood directly on their channel
+mouths, and global routing overflowed at their feet. The extra 9.45 um of
+height goes to the north band, where it opens a corridor under each ST
+macro. The synthesized cell area replaced the first estimate of 8,000 um2,
+which had given a core of 266 x 166 um.
 
 Run P6 was placed in this outline. Its setup slack is taken at the slow corner
 with ideal clocks, and its overflow is that of a global route of the placed
@@ -598,7 +600,7 @@ Bands
      - Height
      - Contents
    * - South band
-     - 26.17 um
+     - 25.62 um
      - Transmit capture and response registers in four port segments (port 0
        at the west), lanes, forward selects and read data registers, the bank
        select to each port
@@ -607,15 +609,14 @@ Bands
      - Four bank groups and the GID column, register file, walker control and
        event queue in the west strip
    * - North band
-     - 44.00 um
-     - Receive check, ST macros on their AV macros at the channel mouths, GID
-       compare
+     - 54.00 um
+     - Receive check, ST macros above their bank channels, GID compare
 
-The macro band is the height of a 256x128 macro. The north band is as tall
-as the ST macros need, 42 um and 2 um of halo. The south band takes the rest
-of the height, 154.17 - 84.00 - 44.00 = 26.17 um, so every transmit port
-register can sit within 27 um of the south edge (the port budget below asks
-for 40 um at most).
+The macro band is the height of a 256x128 macro. The north band holds the
+42 um ST macros 10 um above the macro band, with 2 um of halo at the top.
+The south band takes the rest of the height, 163.62 - 84.00 - 54.00 =
+25.62 um, so every transmit port register can sit within 26 um of the south
+edge (the port budget below asks for 40 um at most).
 
 Macro row
 ---------
@@ -687,12 +688,14 @@ beside the AXI and port status pins.
      - Flush with the east core edge, mirrored top to bottom so its read data
        leaves its top towards the receive check in the north band.
    * - ST0 to ST3
-     - MY
-     - east, over the channel mouth
-     - Stands in the north band on its AV macro, flush with the AV's east
-       edge, so its pins face the open top of the bank channel. AV and ST
-       share one bank grant. Centred on the channel, it narrowed the mouth to
-       two 3.6 um gaps and global routing overflowed there.
+     - R0
+     - west
+     - Stands in the north band centred on its bank channel and 10 um above
+       it, pins towards the AV half, since AV and ST share one bank grant.
+       The corridor under it carries the channel's wiring to the north band.
+       Standing on the channel mouth, it overflowed global routing at its
+       foot. Standing on its AV macro, it closed the north band to the
+       crossbar's east-west wiring at that column.
 
 Channels
 --------

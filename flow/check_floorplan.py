@@ -23,7 +23,7 @@ CHAINS = 16
 MACROS = {
     "av": ("fakeram_256x128", "MY", "east"),
     "tpl": ("fakeram_256x128", "R0", "west"),
-    "st": ("fakeram7_256x34", "MY", "east"),
+    "st": ("fakeram7_256x34", "R0", "west"),
     "gid": ("fakeram_256x128", "MX", "west"),
 }
 BANKS = 4
@@ -143,7 +143,7 @@ def check_macros(block, macros, halo):
             if overlaps(boxes[first], boxes[second]):
                 fail(f"{first} overlaps {second}")
 
-    # bank groups west to east, ST on AV at the channel's mouth, GID at the east end
+    # bank groups west to east, ST above its channel, GID at the east end
     try:
         for bank in range(BANKS):
             av = boxes[macros[("av", str(bank))].getName()]
@@ -151,8 +151,8 @@ def check_macros(block, macros, halo):
             st = boxes[macros[("st", str(bank))].getName()]
             if not av[2] < tpl[0]:
                 fail(f"bank {bank}: TPL is not east of AV")
-            if not (st[0] >= av[0] and abs(st[2] - av[2]) < 0.06 and st[1] >= av[3] - 0.01):
-                fail(f"bank {bank}: ST does not stand on AV beside its channel")
+            if not (st[0] >= av[2] and st[2] <= tpl[0] and st[1] >= tpl[3] + 2.0):
+                fail(f"bank {bank}: ST does not stand above its channel, clear of the macro band")
         gid = boxes[macros[("gid", "")].getName()]
         if any(box[2] > gid[0] for name, box in boxes.items() if "u_gid" not in name):
             fail("GID is not the easternmost macro")

@@ -1,3 +1,9 @@
+# clock gates level with the free registers
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC_FILE)
+estimate_parasitics -placement
+source $::env(BLOCK_DIR)/clock_gates.tcl
+
 # memories onto the register tree
 # each memory clock pin joins the leaf net of the nearest register that hangs on a tree buffer
 # of its own clock port with no clock gate between, so that the memory is clocked with the
@@ -52,8 +58,6 @@ foreach entry $::memory_clock_pins {
 # cfg_clk is divided from core_clk outside the block with rising edges aligned at the pins, but its
 # own tree is a fraction of the core tree's depth. a chain of buffers at its root brings its mean
 # arrival at the registers to within a buffer of the core tree's, at the slow corner.
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
 set cfg_pin [lindex [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBoxes] 0]

@@ -63,3 +63,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing and final report
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route_repair.tcl

@@ -18,15 +18,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [plan_master_area $master]}]
 }
 
-# core from utilization, aspect and the macro row
-# the macro row fixes the width, so the height follows from the utilization, held within the
-# aspect tolerance and tall enough for the south band, the macro band and the ST macros above it
+# core from the macro row and the aspect
+# the macro row fixes the width, and the height follows from the aspect. at 50% utilization the core
+# would be 1.70:1, and the ST macros would stand straight on their channel mouths, where global
+# routing overflowed. the height is never less than the utilization, the south band, the macro band
+# and the north band need.
 set site_width 0.054
 set row_height 0.270
 lassign [plan_master_size av] av_width macro_height
 set core_area [expr {($cell_area + $macro_area) / $::plan_utilization}]
 set core_width [expr {max([plan_row_width], sqrt($::plan_aspect * $core_area))}]
-set core_height [expr {max($core_area / $core_width, $core_width / ($::plan_aspect + $::plan_aspect_tolerance), \
+set core_height [expr {max($core_area / $core_width, $core_width / $::plan_aspect, \
   $::plan_south_min + $macro_height + $::plan_north_min)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]

@@ -34,17 +34,20 @@ proc put_macro {inst x y orientation} {
 # bank groups, west to east
 # AV pins face east and TPL pins west, into the channel that holds the bank's arbiters and muxes.
 # read data leaves the low third of both macros, towards the south band. ST stands in the north
-# band on top of AV, flush with its east edge and mirrored, so that its pins face the open mouth of
-# the channel. Standing on the mouth itself, it left two 3.6 um gaps for the channel's wiring north
-# and global route overflowed at its foot.
+# band over its channel, pins west towards the AV half, since AV and ST share one bank grant. it
+# stands clear of the macro band, so that the channel opens into a corridor under it: standing on
+# the channel mouth, it overflowed global routing at its foot, and standing on AV, it closed the
+# north band to the crossbar's east-west wiring.
 set x [expr {$core_left + $::plan_west_strip}]
 for {set bank 0} {$bank < $::plan_banks} {incr bank} {
   put_macro [plan_macro av $bank] $x $band_bottom MY
   set x [expr {$x + $av_width}]
-  put_macro [plan_macro st $bank] [expr {$x - $st_width}] [expr {$band_bottom + $macro_height}] MY
+  set channel_middle [expr {$x + $channel / 2.0}]
   set x [expr {$x + $channel}]
   put_macro [plan_macro tpl $bank] $x $band_bottom R0
   set x [expr {$x + $tpl_width + $::plan_group_gap}]
+  put_macro [plan_macro st $bank] [expr {$channel_middle - $st_width / 2.0}] \
+    [expr {$band_bottom + $macro_height + $::plan_st_lift}] R0
 }
 
 # GID flush with the east edge, pins west into its own channel, mirrored so that read data

@@ -3,13 +3,13 @@
 # (AV, channel, TPL), the gaps between groups, and the GID column with its channel at the east end
 set ::plan_utilization 0.50
 set ::plan_aspect 1.6
-set ::plan_aspect_tolerance 0.15
 set ::plan_west_strip 25.0
 set ::plan_channel_min 16.0
 set ::plan_group_gap 2.0
 set ::plan_die_margin 2.16
 set ::plan_south_min 16.0
-set ::plan_north_min 44.0
+set ::plan_north_min 54.0
+set ::plan_st_lift 10.0
 set ::plan_banks 4
 
 # memory macros by role
