@@ -39,12 +39,15 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/skua_apm/config.mk \
 .PHONY: synth floorplan place place-report check-floorplan place-image scan-shift cts grt route finish handoff
 
 synth:
+	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) synth
 
 floorplan:
+	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) floorplan
 
 place:
+	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) place
 
 place-report: place
@@ -66,15 +69,19 @@ scan-shift: place
 	bash tests/scan_shift/run.sh build/flow/placed.v build/scan_shift_placed
 
 cts:
+	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) cts
 
 grt:
+	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) grt
 
 route:
+	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) route
 
 finish:
+	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) finish
 
 # hand-off files that the sign-off configuration names

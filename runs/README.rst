@@ -111,8 +111,62 @@ design. Area is standard-cell area without macros (14,141 um2).
      - not routed
      - 6,157
 
-P7 is the placement of CI's run in a clean clone, which does not route
-globally, so it has no overflow figure.
+   * - P8
+     - commit 06c611f
+     - detailed placement
+     - 42,293
+     - +9.8
+     - 0.0
+     - not timed
+     - 4,343
+     - not routed
+     - 6,157
+   * - C1
+     - commit 7cf3c37
+     - clock tree on P8
+     -
+     - -70.7
+     - -205.3
+     - +2.9
+     -
+     - not routed
+     -
+   * - P9
+     - commit dafd21e
+     - detailed placement
+     - 42,428
+     - +4.6
+     - 0.0
+     - not timed
+     - 237
+     - not routed
+     - 6,165
+   * - C2
+     - commit dafd21e
+     - clock tree on P9
+     - 52,888
+     - -1.3
+     - -1.3
+     - +1.4
+     - 0 (global route, 30 iterations)
+     - not routed
+     - 6,678
+   * - R1
+     - commit @COMMIT@
+     - routed, GDS, sign-off
+     - @R1CELLS@
+     - @R1WNS@
+     - @R1TNS@
+     - @R1HOLD@
+     - 0
+     - @R1DRC@
+     - @R1AREA@
 
-Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4)
-and ``placement_closed.rst`` (P5, P6).
+P7 is the placement of CI's run in a clean clone, which does not route
+globally, so it has no overflow figure. C1 and C2 are timed with placement
+parasitics after the stage's own repair, and R1 by the sign-off command on
+extracted parasitics.
+
+Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
+``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
+``clock_tree.rst`` (C1, C2) and ``first_pass.rst`` (R1).

@@ -110,6 +110,9 @@
     watchdog_limit = 30000;
     start_run();
     set_random_ports();
+
+    // the GID macro holds no defined value after reset, so the receive checks below need their GIDs
+    set_random_gids();
     for (int q = 0; q < 8; q++) load_armed_qp(q, q % 4, (q + 1) % 4, 1);
     settle_all();
 

@@ -1,0 +1,43 @@
+#!/bin/bash
+# usage: flow/stale_stages.sh ORFS_MAKE_COMMAND...
+# The flow decides by file dates, so a stage whose inputs changed in content but not in date would be
+# kept, and a checkout that only touches dates would redo everything. Each stage's inputs are hashed
+# here, and the first stage whose hash differs from the one it was built with is cleaned, with
+# every stage after it.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+stamps=build/flow/stamps
+mkdir -p "$stamps"
+block=flow/skua_apm
+
+declare -A inputs=(
+  [synth]="rtl/*.sv $block/synth.tcl constraints/skua_apm_func.sdc"
+  [floorplan]="$block/setup.tcl $block/floorplan.tcl $block/pins.tcl $block/macros.tcl $block/scan.tcl $block/pdn.tcl $block/pdn_check.tcl"
+  [place]="$block/stitch.tcl $block/place.tcl $block/place_report.tcl"
+  [cts]="$block/pre_clock.tcl $block/clock.tcl $block/clock_gates.tcl"
+  [route]="$block/global_route.tcl $block/global_route_repair.tcl"
+  [finish]="$block/final.tcl"
+)
+stages="synth floorplan place cts route finish"
+
+# the configuration feeds every stage
+common=$(sha1sum $block/config.mk | cut -d' ' -f1)
+
+stale=""
+for stage in $stages; do
+  hash=$( (echo "$common"; cat ${inputs[$stage]}) | sha1sum | cut -d' ' -f1)
+  if [ -z "$stale" ] && [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" != "$hash" ]; then
+    stale=$stage
+  fi
+  if [ -n "$stale" ]; then
+    echo "flow: $stage inputs changed, its results are cleaned"
+    "$@" "clean_$stage" > /dev/null
+  fi
+  echo "$hash" > "$stamps/$stage.next"
+done
+
+# the new hashes stand once the stages are rebuilt; a stage that was never built records them now
+for stage in $stages; do
+  mv "$stamps/$stage.next" "$stamps/$stage"
+done
