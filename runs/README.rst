@@ -152,15 +152,15 @@ design. Area is standard-cell area without macros (14,141 um2).
      - not routed
      - 6,678
    * - R1
-     - commit @COMMIT@
+     - commit 7d32926
      - routed, GDS, sign-off
-     - @R1CELLS@
-     - @R1WNS@
-     - @R1TNS@
-     - @R1HOLD@
+     - 
+     - -23.9 (global route)
+     - -806.6 (global route)
+     - -103.9 (global route)
      - 0
-     - @R1DRC@
-     - @R1AREA@
+     - detailed route running
+     - 
 
 P7 is the placement of CI's run in a clean clone, which does not route
 globally, so it has no overflow figure. C1 and C2 are timed with placement

@@ -7,43 +7,51 @@ answers a header lookup for each of four transmit ports, checks the path of
 every received packet, and moves every queue pair bound to a failed port onto
 its alternate path. It is one flat ASAP7 block, clocked at 850 MHz.
 
-![placed layout](runs/placed.png)
+![layout after the clock tree, run C2](runs/placed.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. P7 and the bench,
-mutant and early figures come from one run of `.ci/run` in a clean clone
-of commit `464887a`; the overflow comes from placement P6 at commit
-`1d39b35`, whose RTL differs only in the ports' reset hold flop
-(`runs/README.rst`). A blank result has not been measured yet.
+Figures come from the runs named in the last column (`runs/README.rst`).
+R1 is the first routed pass, built from the scripts of commit `7d32926`;
+its detailed route had not ended when these figures were written, so they
+come from its global route and clock tree stages, and the whole sign-off
+run on it is still to be made. Bench, coverage and mutant figures come from
+the function checks at the same commit.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +3.7 ps at placement, ideal clocks | P7 |
-| hold at the fast corner | slack >= 0 | not measured (no clock tree yet) | |
-| cfg_clk 425 MHz, generated from core_clk | slack >= 0 | timed with core_clk in P7 | P7 |
-| port budgets (tx 765 ps, rx 530 ps, port/evt 470 ps, s_axi 1,175 ps) | in the SDC from the mean clock arrival | sdc, constrained and exceptions pass in `signoff --early` | early run on P7 |
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | -23.9 ps at global route (global-route parasitics); not yet judged by sign-off | R1 |
+| hold at the fast corner | slack >= 0 | -103.9 ps at global route; not yet judged by sign-off | R1 |
+| cfg_clk 425 MHz, generated from core_clk | slack >= 0 | timed with core_clk | R1 |
+| port budgets (tx 765 ps, rx 530 ps, port/evt 470 ps, s_axi 1,175 ps) | in the SDC from the mean clock arrival | not yet judged on R1 | R1 |
+| registers on port paths | within 30 ps of the mean clock arrival | 96 ps from the mean at the slow corner after the tree (placement parasitics, C2) | R1 |
 | header lookup latency | at most 5 cycles | 4 cycles | bench `latency` |
 | 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles | bench `workload` |
-| SLVT share of cells | at most 35% | 9.7% | P7 |
-| outline | about 1.6:1, south edge long | 1.70:1, 261.52 x 154.17 um core | P7 |
-| starting utilization | 50% | 50.0% planned, 50.3% placed | P7 |
-| cells and macros | about 50,000 and 13 | 42,334 placed (before the clock tree and hold buffers), 13 | P7 |
-| signal layers | M1 to M7, M8/M9 power only | set in the flow and held by the floorplan check; not routed yet | P7 |
-| static IR drop | at most 3% per rail | not measured | |
+| SLVT share of cells | at most 35% | 8.4% after the tree | R1 |
+| outline | about 1.6:1, south edge long | 1.60:1, 261.52 x 163.62 um core | P9 |
+| starting utilization | 50% | 47.0% (see Open) | P9 |
+| cells and macros | about 50,000 and 13 | 52,888 after the tree and hold repair, 13 | R1 |
+| signal layers | M1 to M7, M8/M9 power only | M2 to M7 in global route; M8 and M9 carry only the power grid | R1 |
+| static IR drop | at most 3% per rail | not measured yet | R1 |
+| DRC and LVS | clean | not run yet | R1 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | function checks |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught | function checks |
 
 ## Status
 
-skua-apm is **not signed off**. The RTL, the testbench, the protocol models
-and the placement at 850 MHz are done, and a whole `signoff` run has not
-been made yet.
+skua-apm is **not signed off**. The first pass has taken the design through
+scan stitching, clock trees and global routing without overflow. Its
+detailed route (run R1) was running when this was written, and the GDS and
+the whole sign-off run on it are still to come.
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4, set at trial
   synthesis, `runs/trial_synthesis.rst`).
 - The self-checking testbench: eleven runs pass on the RTL through
-  `signoff run --only design,bench`, in about 8 s of simulation.
+  `signoff run --only design,bench`, in about 10 s of simulation.
+- Coverage from the testbench: 99.6% of lines and 99.4% of branches, with no
+  exclusion. The four points left are the default arms of two case
+  statements that no legal sequence reaches. Coverage is part of CI.
 - Mutants: every drawn mutant is caught.
 - The Murphi models of the APM protocol and the lane pipeline pass, and each
   of their decisions, turned off, shows its counterexample (`make model`).
@@ -52,45 +60,56 @@ Closed:
   constructs (enum from a conditional, a variable index followed by a
   constant select), so the check simulates the Yosys `read_slang`
   elaboration of the RTL rather than the source itself.
-- Placement on the designed floorplan meets setup at the slow corner with
-  ideal clocks, and `signoff run --early` passes on the placed database.
+- Scan: 16 chains stitched by location after placement (15 of 457 to 458
+  flops on core_clk, one of 83 on cfg_clk), no chain touching a reset
+  synchronizer. The scan shift simulation (`tests/scan_shift`) shifts a
+  pattern through every chain of a netlist and passes on the placed netlist
+  in CI.
+- Floorplan: 1.6:1 with the ST macros lifted over their channels
+  (`runs/floorplan_north_band.rst`). Global route ends with no overflow.
+- RTL freeze: the RTL of commit `64d18d2` is frozen. The routed pass called
+  for no RTL change (its misses are in the clock trees and the layout), and
+  the gate-level runs on the synthesized netlist pass. A later RTL change
+  needs a reason from a report, a review or a failing test, named in its
+  commit.
 
 Open (each is listed in `signoff/pending` with its figure):
-- Scan chains are swapped in but not stitched, and the scan shift
-  simulation is not written.
-- Clock trees, hold repair, routing, GDS and every layout, timing and deck
-  check of the whole sign-off run.
-- Global route of the placed design overflows by 1,221 after five
-  congestion iterations, at the feet of the ST macros
-  (`runs/placement_closed.rst`). It must be cleared before detailed routing.
-- Coverage is not measured yet; it joins CI at RTL freeze, which has not been
-  declared.
-- The core is 1.70:1 against about 1.6:1, because the macro row sets the
-  width at 50% utilization.
+- Detailed routing, GDS and the whole sign-off run of R1.
+- Clock skew: the registers of core_clk spread over about 150 ps, and port
+  registers lie up to 96 ps from the mean at the slow corner against the
+  30 ps that the port budgets need (`runs/clock_tree.rst`). Most hold
+  buffers and the hold misses come from it.
+- `make signoff` has not yet been run from a clean checkout. R1 was built
+  stage by stage in one working tree from the committed scripts, and its
+  sign-off run judged the files that `make handoff` copies.
+- Starting utilization is 47.0% against 50%. At 50% the macro row allows
+  only a 1.70:1 core, whose north band was too short for the ST macros to
+  stand clear of their channels (`runs/floorplan_north_band.rst`).
 - Review finding R3-3 (a port that falls again just before a migrate walk
   ends keeps the walk going past the bound) is open
   (`doc/design_review.rst`).
-- The ECO revision and the hand-off views (GDS, LEF, Liberty, netlist,
-  SPEF) do not exist yet.
+- The ECO revision and the hand-off views (LEF, Liberty, SPEF) do not exist
+  yet.
 - This is a flat block, so flat timing across a hierarchy does not apply.
 
-CI (`.ci/run`) runs the lock, design, bench and mutant checks, the flow
-through detailed placement, `signoff run --early` on the placed database and
-the floorplan check. In a clean clone it took 24 minutes and passed.
+CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
+the four-state reset check, the flow through detailed placement,
+`signoff run --early` on the placed database, the floorplan and scan check,
+and the scan shift simulation on the placed netlist.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, eight runs |
+| `tb/` | self-checking testbench, eleven runs |
 | `model/` | Murphi models of the APM protocol and the lane pipeline, Python reference model |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | block flow on OpenROAD-flow-scripts: setup, floorplan, pins, power grid, scan, clock tree hooks, and the floorplan check |
+| `flow/` | block flow on OpenROAD-flow-scripts: setup, floorplan, pins, power grid, scan swap and stitching, clock tree and routing hooks; the floorplan and clock checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
-| `tests/cases/` | inputs the project's own checks are shown to fail on |
+| `tests/` | the four-state reset check, the scan shift simulation, and (`tests/cases/`) inputs the project's own checks are shown to fail on |
 
 ## Tools
 
@@ -113,3 +132,11 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place-image` | picture of the placed design |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan-shift` | the scan shift simulation on the placed netlist |
+| `make cts`, `make grt`, `make route`, `make finish` | the flow through the clock tree, global route, detailed route and GDS |
+| `make handoff` | copies the netlists, database and GDS that `signoff/skua_apm.toml` names into `build/skua_apm` |
+| `make signoff` | builds to GDS, runs `signoff run signoff/skua_apm.toml` whole, then the project's own checks: the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, and the clock check at both corners |
+
+Each flow target first runs `flow/stale_stages.sh`, which hashes every
+stage's inputs and cleans the first stage whose inputs changed in content,
+with every stage after it, since the flow itself decides by file dates.
