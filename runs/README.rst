@@ -153,19 +153,19 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 6,678
    * - R1
      - commit 7d32926
-     - routed, GDS, sign-off
-     - 
+     - global route, first detailed pass
+     -
      - -23.9 (global route)
      - -806.6 (global route)
      - -103.9 (global route)
      - 0
-     - detailed route running
-     - 
+     - 31,277 after the first detailed pass, stopped
+     -
 
 P7 is the placement of CI's run in a clean clone, which does not route
 globally, so it has no overflow figure. C1 and C2 are timed with placement
-parasitics after the stage's own repair, and R1 by the sign-off command on
-extracted parasitics.
+parasitics after the stage's own repair, and R1 with global-route parasitics
+after the global-route stage's repair.
 
 Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),

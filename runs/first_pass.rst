@@ -1,8 +1,7 @@
 First routed pass
 =================
 
-Run R1 takes clock tree C2 through global route, detailed route, fill and
-GDS, and the sign-off command then judges its files whole.
+Run R1 takes clock tree C2 through global route and into detailed route.
 
 Global route
 ------------
@@ -37,3 +36,26 @@ their registers over about 150 ps (``clock_tree.rst``).
 
 The picture marks the overflowing gcells of the first global route, after
 five iterations with the platform's reserve, on the clock tree database.
+
+Detailed route
+--------------
+
+Detailed routing started from this global route with the flow's settings
+on 8 threads. Its first pass took 59.5 minutes, peaked at 25.3 GB and ended
+with 31,277 violations, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   1699      0    508      0    280      0     48      0     23      0      2
+    Metal Spacing      253      0    772      0   1799      0    580      0    283      0    126      0     22
+    Short                0      1   2777    151    961     15    620     57    320     34    361      5     36
+    eolKeepOut           0      0   8832      0   1668      0   1375      0    261      0    102      0      6
+
+The second pass reached 10% in eight minutes and was stopped there, so R1
+has no routed database, no GDS and no sign-off figures. Global route left
+M2 to M5 the platform's 25% reserve, and the first pass shows that M2 needs
+more. The next run should raise the reserve on M2 and M3 at global route,
+where the placer reads it too, and judge the result there and in a bounded
+detailed route before a full one.
+
+Not run: detailed routing to the end, fill, GDS, extraction, and the whole
+sign-off run with the project's own checks on the final netlist.

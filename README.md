@@ -12,10 +12,10 @@ its alternate path. It is one flat ASAP7 block, clocked at 850 MHz.
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/README.rst`).
-R1 is the first routed pass, built from the scripts of commit `7d32926`;
-its detailed route had not ended when these figures were written, so they
-come from its global route and clock tree stages, and the whole sign-off
-run on it is still to be made. Bench, coverage and mutant figures come from
+R1 is the first routed pass, built from the scripts of commit `7d32926`.
+Its detailed route was stopped after the first pass (31,277 violations,
+mostly on M2), so its figures come from its global route and clock tree
+stages, and no whole sign-off run has been made on it. Bench, coverage and mutant figures come from
 the function checks at the same commit.
 
 | target | limit | result | run |
@@ -33,7 +33,7 @@ the function checks at the same commit.
 | cells and macros | about 50,000 and 13 | 52,888 after the tree and hold repair, 13 | R1 |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7 in global route; M8 and M9 carry only the power grid | R1 |
 | static IR drop | at most 3% per rail | not measured yet | R1 |
-| DRC and LVS | clean | not run yet | R1 |
+| DRC and LVS | clean | not run yet (detailed route stopped) | R1 |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | function checks |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught | function checks |
 
@@ -41,8 +41,9 @@ the function checks at the same commit.
 
 skua-apm is **not signed off**. The first pass has taken the design through
 scan stitching, clock trees and global routing without overflow. Its
-detailed route (run R1) was running when this was written, and the GDS and
-the whole sign-off run on it are still to come.
+detailed route (run R1) ended its first pass with 31,277 violations, most of
+them on M2, and was stopped there (`runs/first_pass.rst`). The GDS and the
+whole sign-off run are still to come.
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4, set at trial
@@ -74,14 +75,19 @@ Closed:
   commit.
 
 Open (each is listed in `signoff/pending` with its figure):
-- Detailed routing, GDS and the whole sign-off run of R1.
+- Detailed routing: the first pass of R1 left 31,277 violations, most of
+  them end-of-line keep-outs, shorts and spacing on M2. Global route keeps
+  only the platform's 25% reserve on M2 to M5, and M2 needs more.
+- GDS and the whole sign-off run, with the project's own checks on the final
+  netlist, have not been made, so every layout, timing, power, IR and deck
+  check of `signoff` is open.
 - Clock skew: the registers of core_clk spread over about 150 ps, and port
   registers lie up to 96 ps from the mean at the slow corner against the
   30 ps that the port budgets need (`runs/clock_tree.rst`). Most hold
   buffers and the hold misses come from it.
-- `make signoff` has not yet been run from a clean checkout. R1 was built
-  stage by stage in one working tree from the committed scripts, and its
-  sign-off run judged the files that `make handoff` copies.
+- `make signoff` has not been run. R1 was built stage by stage in one
+  working tree from the committed scripts. Its target is written and
+  untested past the copy of the hand-off files.
 - Starting utilization is 47.0% against 50%. At 50% the macro row allows
   only a 1.70:1 core, whose north band was too short for the ST macros to
   stand clear of their channels (`runs/floorplan_north_band.rst`).
