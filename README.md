@@ -15,8 +15,8 @@ Figures come from the runs named in the last column (`runs/README.rst`).
 R1 is the first routed pass, built from the scripts of commit `7d32926`.
 Its detailed route was stopped after the first pass (31,277 violations,
 mostly on M2), so its figures come from its global route and clock tree
-stages, and no whole sign-off run has been made on it. Bench, coverage and mutant figures come from
-the function checks at the same commit.
+stages, and no whole sign-off run has been made on it. Bench, coverage and
+mutant figures come from CI's run of commit `cf42daa` in a clean clone.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -68,9 +68,9 @@ Closed:
   in CI.
 - Floorplan: 1.6:1 with the ST macros lifted over their channels
   (`runs/floorplan_north_band.rst`). Global route ends with no overflow.
-- RTL freeze: the RTL of commit `64d18d2` is frozen. The routed pass called
-  for no RTL change (its misses are in the clock trees and the layout), and
-  the gate-level runs on the synthesized netlist pass. A later RTL change
+- RTL freeze: the RTL of commit `64d18d2` is frozen. The runs so far called
+  for no RTL change (their misses are in the clock trees and the layout),
+  and the gate-level runs on the synthesized netlist pass. A later RTL change
   needs a reason from a report, a review or a failing test, named in its
   commit.
 
@@ -86,8 +86,8 @@ Open (each is listed in `signoff/pending` with its figure):
   30 ps that the port budgets need (`runs/clock_tree.rst`). Most hold
   buffers and the hold misses come from it.
 - `make signoff` has not been run. R1 was built stage by stage in one
-  working tree from the committed scripts. Its target is written and
-  untested past the copy of the hand-off files.
+  working tree from the committed scripts. Its target is written but has
+  not been run.
 - Starting utilization is 47.0% against 50%. At 50% the macro row allows
   only a 1.70:1 core, whose north band was too short for the ST macros to
   stand clear of their channels (`runs/floorplan_north_band.rst`).
