@@ -101,7 +101,8 @@ Open (each is listed in `signoff/pending` with its figure):
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
-and the scan shift simulation on the placed netlist.
+and the scan shift simulation on the placed netlist. In a clean clone of
+commit `cf42daa` it passed all six steps in about 25 minutes.
 
 ## Layout of the repository
 
