@@ -76,12 +76,13 @@ grt:
 	bash flow/stale_stages.sh $(ORFS)
 	TMPDIR=/tmp $(ORFS) grt
 
-route:
-	bash flow/stale_stages.sh $(ORFS)
-	TMPDIR=/tmp $(ORFS) route
+# detailed route, the longest stage, runs on more threads than the others, pinned here since its
+# result depends on the thread count
+ROUTE_CORES := 12
+route: grt
+	TMPDIR=/tmp $(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-finish:
-	bash flow/stale_stages.sh $(ORFS)
+finish: route
 	TMPDIR=/tmp $(ORFS) finish
 
 # hand-off files that the sign-off configuration names
