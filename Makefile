@@ -36,7 +36,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/skua_apm/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: synth floorplan place place-report check-floorplan place-image scan-shift cts grt route finish handoff
+.PHONY: synth floorplan place place-report check-floorplan place-image scan-shift cts grt route finish route-image handoff
 
 synth:
 	bash flow/stale_stages.sh $(ORFS)
@@ -84,6 +84,11 @@ route: grt
 
 finish: route
 	TMPDIR=/tmp $(ORFS) finish
+
+# picture of the final database with its signal wires
+route-image: finish
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/build/flow/routed.png \
+	  IMAGE_ROUTING=1 openroad -gui -no_init flow/skua_apm/image.tcl
 
 # hand-off files that the sign-off configuration names
 HANDOFF := build/skua_apm

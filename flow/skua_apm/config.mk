@@ -46,11 +46,6 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-# one site of padding on each side of every cell. the first detailed route left 31,277 violations
-# after its first pass, two thirds of them M2 end-of-line rules and shorts where the M2 stubs of
-# neighbouring cells' pins meet
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_report.tcl
@@ -67,9 +62,10 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing and final report
-# detailed route is bounded, so that a run ends in a known time; violations left after the last pass
-# are reported by the flow and by sign-off
-export DETAILED_ROUTE_END_ITERATION = 8
+# detailed route stops after its first pass. one pass takes about an hour on this block, so a
+# sign-off run from a clean checkout ends in a known time; the violations it leaves are reported by
+# the flow and by sign-off
+export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,10 +1,13 @@
 # layout picture of a database, run as
-# QT_QPA_PLATFORM=offscreen IMAGE_ODB=... IMAGE_FILE=....png openroad -gui -no_init flow/skua_apm/image.tcl
+# QT_QPA_PLATFORM=offscreen IMAGE_ODB=... IMAGE_FILE=....png [IMAGE_ROUTING=1] openroad -gui -no_init flow/skua_apm/image.tcl
+# with IMAGE_ROUTING=1 the signal wires are drawn too, as on a routed database
 read_db $::env(IMAGE_ODB)
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+if {![info exists ::env(IMAGE_ROUTING)] || $::env(IMAGE_ROUTING) ne "1"} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
