@@ -62,9 +62,9 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing and final report
-# detailed route stops after its first pass. one pass takes about an hour on this block, so a
-# sign-off run from a clean checkout ends in a known time; the violations it leaves are reported by
-# the flow and by sign-off
+# detailed route is bounded at its passes 0 and 1 (the flow's end iteration is the last pass run).
+# a pass takes about an hour on this block, so a sign-off run from a clean checkout ends in a known
+# time; the violations left are reported by the flow and by sign-off
 export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
