@@ -30,11 +30,16 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "scan shift holds the reset pins inactive, so no reset crosses while chains shift"
+# interface bits the specification fixes or ignores (doc/interface.rst)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY (0) or SLVERR (2) only, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "protection bits are ignored, and every write writes the whole word, as the interface specifies"
 
 # scan
 [[inserted]]
