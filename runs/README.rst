@@ -162,6 +162,27 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 31,277 after the first detailed pass, stopped
      -
 
+   * - R2
+     - commit 16d6396 (hooks), padded trial
+     - R1's clock tree, cells padded, two detailed passes
+     -
+     - not repaired
+     - not repaired
+     - not repaired
+     - 0
+     - 31,766 after pass 0, 7,804 after pass 1
+     -
+   * - C3
+     - commit a5d7680
+     - clock tree on P9, HB hold cells
+     - 48,561
+     - -14.0
+     - -36.3
+     - +5.2
+     -
+     - not routed
+     -
+
 P7 is the placement of CI's run in a clean clone, which does not route
 globally, so it has no overflow figure. C1 and C2 are timed with placement
 parasitics after the stage's own repair, and R1 with global-route parasitics
@@ -169,4 +190,5 @@ after the global-route stage's repair.
 
 Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
-``clock_tree.rst`` (C1, C2) and ``first_pass.rst`` (R1).
+``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
+``first_signoff.rst`` (R2's sign-off trial) and ``hold_cells.rst`` (C3).

@@ -51,11 +51,26 @@ with 31,277 violations, most of them on M2::
     eolKeepOut           0      0   8832      0   1668      0   1375      0    261      0    102      0      6
 
 The second pass reached 10% in eight minutes and was stopped there, so R1
-has no routed database, no GDS and no sign-off figures. Global route left
-M2 to M5 the platform's 25% reserve, and the first pass shows that M2 needs
-more. The next run should raise the reserve on M2 and M3 at global route,
-where the placer reads it too, and judge the result there and in a bounded
-detailed route before a full one.
+has no routed database, no GDS and no sign-off figures.
+
+Cell padding trial (R2)
+-----------------------
+
+Global route had left M2 at 29% of its capacity after the reserve, so the
+M2 violations did not come from a shortage of M2 tracks, and raising the
+reserve was not tried. The other likely cause was pin access between
+neighbouring cells, whose M2 stubs meet at the row. R2 took R1's clock tree
+database, padded every cell by one site on each side in detailed placement,
+and routed it again, globally and then for two detailed passes on 10
+threads, with no repair at global route. The violation count of the first
+pass followed R1's at every step the router prints::
+
+    progress of pass 0     30%      60%      end
+    R1, no padding        8,089   14,975   31,277
+    R2, padded            7,971   15,019   31,766
+
+so padding was dropped. The first pass took 44 minutes on 10 threads.
+The second pass of R2 is in ``first_signoff.rst``.
 
 Not run: detailed routing to the end, fill, GDS, extraction, and the whole
 sign-off run with the project's own checks on the final netlist.

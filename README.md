@@ -76,8 +76,12 @@ Closed:
 
 Open (each is listed in `signoff/pending` with its figure):
 - Detailed routing: the first pass of R1 left 31,277 violations, most of
-  them end-of-line keep-outs, shorts and spacing on M2. Global route keeps
-  only the platform's 25% reserve on M2 to M5, and M2 needs more.
+  them end-of-line keep-outs, shorts and spacing on M2, and a second pass
+  (run R2) took them to 7,804, spread over the whole core. Global route
+  leaves M2 at 29% of its capacity, and padding every cell by a site changed
+  nothing, so the route needs more passes (`runs/first_pass.rst`,
+  `runs/first_signoff.rst`). `make signoff` bounds it at two passes, so
+  that a run ends in a known time.
 - GDS and the whole sign-off run, with the project's own checks on the final
   netlist, have not been made, so every layout, timing, power, IR and deck
   check of `signoff` is open.
@@ -85,9 +89,15 @@ Open (each is listed in `signoff/pending` with its figure):
   registers lie up to 96 ps from the mean at the slow corner against the
   30 ps that the port budgets need (`runs/clock_tree.rst`). Most hold
   buffers and the hold misses come from it.
-- `make signoff` has not been run. R1 was built stage by stage in one
-  working tree from the committed scripts. Its target is written but has
-  not been run.
+- `make signoff` from a clean checkout (run R3, commit `16d6396`) has not
+  yet ended. The steps after routing were tried on R2 first: fill, GDS, the
+  whole sign-off run and the project's own checks ran to the end there,
+  and what they found in the sign-off configuration is fixed in `ec44b93`
+  (`runs/first_signoff.rst`).
+- Hold repair now uses the kit's HB hold buffers (commit `a5d7680`): at the
+  clock tree of P9 it took 2,642 buffers instead of 6,153, and setup then
+  stood at -14.0 ps against -1.3 ps before global route's setup pass
+  (`runs/hold_cells.rst`). R3 was built before this change.
 - Starting utilization is 47.0% against 50%. At 50% the macro row allows
   only a 1.70:1 core, whose north band was too short for the ST macros to
   stand clear of their channels (`runs/floorplan_north_band.rst`).
