@@ -15,7 +15,7 @@ declare -A inputs=(
   [synth]="rtl/*.sv $block/synth.tcl constraints/skua_apm_func.sdc"
   [floorplan]="$block/setup.tcl $block/floorplan.tcl $block/pins.tcl $block/macros.tcl $block/scan.tcl $block/pdn.tcl $block/pdn_check.tcl"
   [place]="$block/stitch.tcl $block/place.tcl $block/place_report.tcl"
-  [cts]="$block/pre_clock.tcl $block/clock.tcl $block/clock_gates.tcl $block/hold_cells.tcl"
+  [cts]="$block/pre_clock.tcl $block/clock.tcl $block/clock_gates.tcl"
   [route]="$block/global_route.tcl $block/global_route_repair.tcl"
   [finish]="$block/final.tcl"
 )

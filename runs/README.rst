@@ -183,6 +183,17 @@ design. Area is standard-cell area without macros (14,141 um2).
      - not routed
      -
 
+   * - R4
+     - commit a5d7680
+     - global route on C3
+     -
+     - -115.5 (global route)
+     - -9,066 (global route)
+     - -79.8 (global route)
+     - 0
+     - not routed
+     -
+
 P7 is the placement of CI's run in a clean clone, which does not route
 globally, so it has no overflow figure. C1 and C2 are timed with placement
 parasitics after the stage's own repair, and R1 with global-route parasitics
@@ -191,4 +202,4 @@ after the global-route stage's repair.
 Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
 ``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
-``first_signoff.rst`` (R2's sign-off trial) and ``hold_cells.rst`` (C3).
+``first_signoff.rst`` (R2's sign-off trial) and ``hold_cells.rst`` (C3, R4).

@@ -81,9 +81,7 @@ read_sdc $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
 repair_design_helper
-repair_timing_helper -setup
-source $::env(BLOCK_DIR)/hold_cells.tcl
-with_hold_cells repair_timing_helper -hold
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

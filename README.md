@@ -94,10 +94,10 @@ Open (each is listed in `signoff/pending` with its figure):
   whole sign-off run and the project's own checks ran to the end there,
   and what they found in the sign-off configuration is fixed in `ec44b93`
   (`runs/first_signoff.rst`).
-- Hold repair now uses the kit's HB hold buffers (commit `a5d7680`): at the
-  clock tree of P9 it took 2,642 buffers instead of 6,153, and setup then
-  stood at -14.0 ps against -1.3 ps before global route's setup pass
-  (`runs/hold_cells.rst`). R3 was built before this change.
+- Hold buffers: the repair chains BUFx2 cells (6,153 at the clock tree).
+  The kit's HB hold cells took 2,642 instead, but left setup at -115.5 ps at
+  global route against -23.9 ps, so they were taken out of the flow again
+  (runs C3 and R4, `runs/hold_cells.rst`).
 - Starting utilization is 47.0% against 50%. At 50% the macro row allows
   only a 1.70:1 core, whose north band was too short for the ST macros to
   stand clear of their channels (`runs/floorplan_north_band.rst`).
