@@ -172,6 +172,16 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 0
      - 31,766 after pass 0, 7,804 after pass 1
      -
+   * - R3
+     - commit 16d6396, make signoff
+     - clean checkout to GDS, two detailed passes
+     - 55,948
+     - -75.3 (sign-off)
+     - -3,212 (sign-off)
+     - -124.8 (sign-off, FF)
+     - 0
+     - 31,277 after pass 0, 7,512 after pass 1
+     - 7,378
    * - C3
      - commit a5d7680
      - clock tree on P9, HB hold cells
@@ -197,9 +207,10 @@ design. Area is standard-cell area without macros (14,141 um2).
 P7 is the placement of CI's run in a clean clone, which does not route
 globally, so it has no overflow figure. C1 and C2 are timed with placement
 parasitics after the stage's own repair, and R1 with global-route parasitics
-after the global-route stage's repair.
+after the global-route stage's repair. R3 is timed by the whole sign-off run
+with extracted parasitics, setup at SS and hold at FF.
 
 Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
 ``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
-``first_signoff.rst`` (R2's sign-off trial) and ``hold_cells.rst`` (C3, R4).
+``first_signoff.rst`` (R2's sign-off trial, R3) and ``hold_cells.rst`` (C3, R4).
