@@ -107,7 +107,11 @@ minutes and ended in ``SIGNOFF FAIL``. Its checks, with R3's figures:
        at TT on gated-clock leaves; electrical: 544 pins over the 320 ps
        slew limit at SS, and 5 scan ports with no port buffer; ir: VDD
        6.45%, VSS 4.38%; routing, drc and lvs: the 7,512 violations of the
-       unfinished route (437 shorts in LVS); record: no runs/signoff.csv
+       unfinished route, which the DRC deck sees as 468 markers in nine
+       rules that stock blocks do not break (M4 spacing 170 and 94, M4 may
+       not bend 138, V4 spacing 32, M5 spacing 22 and four smaller), beside
+       54,707 markers in the 16 rules that stock blocks break too, and LVS
+       as 437 shorts; record: no runs/signoff.csv
    * - not applicable
      - frozen, rebuilt, levels, faults
 
