@@ -1,0 +1,18 @@
+name,figure,value
+skua_apm,bench_failover_cycles,1549
+skua_apm,bench_failover_end_ns,52527
+skua_apm,bench_failover_start_ns,50635
+skua_apm,bench_lookup_latency_cycles,4
+skua_apm,cell_area_um2,7377.57
+skua_apm,core_area_um2,42790.2
+skua_apm,die_area_um2,44645.5
+skua_apm,excepted_endpoints,4
+skua_apm,exceptions,5
+skua_apm,hold_slack_ns,-0.124814
+skua_apm,max_delays_ns,1.176
+skua_apm,period_ns,1.176
+skua_apm,power_mw,87.8713
+skua_apm,setup_slack_ns,-0.075262
+skua_apm,synth_cells,41276
+skua_apm,timed_endpoints,38754
+skua_apm,wire_length_um,873260

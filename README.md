@@ -31,21 +31,25 @@ itself is that of `16d6396`.
 | 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles | R3, bench `workload` |
 | SLVT share of cells | at most 35% | 8.0% of 55,948 cells | R3 |
 | outline | about 1.6:1, south edge long | 1.60:1, 261.52 x 163.62 um core | R3 |
-| starting utilization | 50% | 47.0% (see Open) | R3 |
+| starting utilization | 50% | 47.0% (see Open) | R3 (floorplan of P9) |
 | cells and macros | about 50,000 and 13 | 55,948 in the final database (41,276 after synthesis), 13 | R3 |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | R3 |
 | power | from the workload | 87.9 mW over the failover window | R3 |
 | static IR drop | at most 3% per rail | VDD 6.45%, VSS 4.38% | R3 |
 | DRC and LVS | clean | open: 7,512 route violations after two passes, 437 shorts in LVS | R3 |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | R3 |
-| mutants | 26 of 30 and 14 of 20 | every drawn mutant caught | R3 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught | R3 |
 
 ## Status
 
 skua-apm is **not signed off**. The first full pass is done: `make signoff`
 went from a clean checkout to a GDS and through the whole sign-off run and
 the project's own checks (run R3, 4 hours 37 minutes). It ended in
-`SIGNOFF FAIL`, and every miss is in `signoff/pending` with its figure.
+`SIGNOFF FAIL`, partly on faults of the sign-off configuration and stale
+pending rows, fixed since. The whole run made again on R3's hand-off files
+with the current configuration (run S1, which wrote `runs/signoff.csv`)
+passed 21 checks and left routing, ir, drc, lvs, slack, clocks and
+electrical open; every miss is in `signoff/pending` with its figure.
 This is a flat block, so flat timing across a hierarchy does not apply.
 
 Closed:
@@ -99,8 +103,6 @@ Open (each is listed in `signoff/pending` with its figure):
   buffers are placed.
 - IR drop: VDD 6.45% at the GID memory, whose east edge has no VDD feed
   point within 50 um; VSS 4.38%.
-- `runs/signoff.csv` for the record check needs a whole run with
-  `--record` on the current configuration.
 - Starting utilization is 47.0% against 50%. At 50% the macro row allows
   only a 1.70:1 core, whose north band was too short for the ST macros to
   stand clear of their channels (`runs/floorplan_north_band.rst`).
