@@ -116,7 +116,9 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. In a clean clone of
-commit `ec44b93` it passed all six steps in about 30 minutes.
+commit `10e4361` it passed all six steps in about 32 minutes; the commits
+after it change only the pending list, the run records, `runs/signoff.csv`
+and this README.
 
 ## Layout of the repository
 
