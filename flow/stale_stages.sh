@@ -17,12 +17,14 @@ declare -A inputs=(
   [place]="$block/stitch.tcl $block/place.tcl $block/place_report.tcl"
   [cts]="$block/pre_clock.tcl $block/clock.tcl $block/clock_gates.tcl"
   [route]="$block/global_route.tcl $block/global_route_repair.tcl"
+  [droute]="$block/route.mk"
   [finish]="$block/final.tcl"
 )
-stages="synth floorplan place cts route finish"
+stages="synth floorplan place cts route droute finish"
 
-# the configuration feeds every stage
+# the configuration feeds every stage; the detailed route's own settings (route.mk) feed it alone
 common=$(sha1sum $block/config.mk | cut -d' ' -f1)
+results=build/flow/results/asap7/skua_apm/base
 
 stale=""
 for stage in $stages; do
@@ -32,7 +34,12 @@ for stage in $stages; do
   fi
   if [ -n "$stale" ]; then
     echo "flow: $stage inputs changed, its results are cleaned"
-    "$@" "clean_$stage" > /dev/null
+    if [ "$stage" = droute ]; then
+      # the flow has no clean target for the detailed route alone
+      rm -f $results/5_2_route.odb $results/5_3_fillcell.odb $results/5_route.odb $results/5_route.sdc
+    else
+      "$@" "clean_$stage" > /dev/null
+    fi
   fi
   echo "$hash" > "$stamps/$stage.next"
 done

@@ -62,10 +62,9 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing and final report
-# detailed route is bounded at its passes 0 and 1 (the flow's end iteration is the last pass run).
-# a pass takes about an hour on this block, so a sign-off run from a clean checkout ends in a known
-# time; the violations left are reported by the flow and by sign-off
-export DETAILED_ROUTE_END_ITERATION = 1
+# the detailed route's own settings are kept in route.mk, so that a change there redoes the detailed
+# route and not the stages before it (flow/stale_stages.sh)
+include $(BLOCK_DIR)/route.mk
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
