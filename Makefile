@@ -36,7 +36,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/skua_apm/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-.PHONY: synth floorplan place place-report check-floorplan place-image scan-shift cts grt route finish route-image handoff
+.PHONY: synth floorplan place place-report check-floorplan place-image scan-shift cts grt route finish route-image eco handoff
 
 synth:
 	bash flow/stale_stages.sh $(ORFS)
@@ -89,6 +89,25 @@ finish: route
 route-image: finish
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/build/flow/routed.png \
 	  IMAGE_ROUTING=1 openroad -gui -no_init flow/skua_apm/image.tcl
+
+# post-route repair (ECO) on the detailed route, as a flow variant of its own: extraction in a
+# session of its own, then repair, legalization and detailed routing of the changed nets
+# (flow/skua_apm/eco_route.tcl), then the flow's fill, final report and GDS on the result
+ECO := build/flow/results/asap7/skua_apm/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+eco: route
+	bash flow/stale_stages.sh $(ORFS)
+	$(MAKE) $(ECO)/6_final.gds
+
+$(ECO)/6_final.gds: $(RESULTS)/5_2_route.odb
+	mkdir -p $(ECO)
+	TMPDIR=/tmp $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_routed.spef
+	TMPDIR=/tmp $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_SPEF=$(CURDIR)/$(RESULTS)/5_4_eco_routed.spef ECO_ODB=$(CURDIR)/$(ECO)/5_2_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(ECO)/5_1_grt.sdc
+	TMPDIR=/tmp $(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # hand-off files that the sign-off configuration names
 HANDOFF := build/skua_apm
