@@ -109,21 +109,30 @@ $(ECO)/6_final.gds: $(RESULTS)/5_2_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(ECO)/5_1_grt.sdc
 	TMPDIR=/tmp $(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# hand-off files that the sign-off configuration names
+# hand-off files that the sign-off configuration names, from the flow's final stage (FINAL=base)
+# or from the post-route repair (FINAL=eco)
 HANDOFF := build/skua_apm
+FINAL ?= base
+ifeq ($(FINAL),eco)
+FINAL_STAGE := eco
+FINAL_RESULTS := $(ECO)
+else
+FINAL_STAGE := finish
+FINAL_RESULTS := $(RESULTS)
+endif
 
-handoff: finish
+handoff: $(FINAL_STAGE)
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/1_2_yosys.v $(HANDOFF)/synth.v
-	cp $(RESULTS)/6_final.odb $(HANDOFF)/final.odb
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/final.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/final.v
+	cp $(FINAL_RESULTS)/6_final.odb $(HANDOFF)/final.odb
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/final.gds
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/final.v
 	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt
 
 # sign-off: the command's full run, then the project's own checks. every step runs, and the target
 # fails when any of them fails.
 CHECK_CLOCKS = CHECK_ODB=$(HANDOFF)/final.odb CHECK_SDC=constraints/skua_apm_func.sdc \
-	CHECK_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init flow/check_clocks.tcl
+	CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef openroad -exit -no_init flow/check_clocks.tcl
 
 signoff: handoff
 	status=0; \

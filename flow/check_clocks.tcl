@@ -1,9 +1,13 @@
-# usage: CHECK_ODB=db CHECK_SDC=sdc CHECK_CORNER=slow|fast [CHECK_SPEF=spef] [CHECK_BOUND_PS=30] openroad -exit -no_init flow/check_clocks.tcl
+# usage: CHECK_ODB=db CHECK_SDC=sdc CHECK_CORNER=slow|fast [CHECK_SPEF=spef | CHECK_GLOBAL_ROUTE=1]
+#   [CHECK_BOUND_PS=30] [CHECK_LIST=N]
+#   openroad -exit -no_init flow/check_clocks.tcl
+# CHECK_LIST lists the N port registers of each clock farthest from its mean, with their clock nets
 set odb_file $::env(CHECK_ODB)
 set sdc_file $::env(CHECK_SDC)
 set corner $::env(CHECK_CORNER)
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set bound_ps [expr {[info exists ::env(CHECK_BOUND_PS)] ? double($::env(CHECK_BOUND_PS)) : 30.0}]
+set list_count [expr {[info exists ::env(CHECK_LIST)] ? int($::env(CHECK_LIST)) : 0}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
 set_thread_count 2
@@ -31,6 +35,14 @@ read_db $odb_file
 if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "extracted, $spef_file"
+} elseif {[info exists ::env(CHECK_GLOBAL_ROUTE)] && $::env(CHECK_GLOBAL_ROUTE)} {
+  # a database after global route, read with the routes' parasitics
+  source $platform_dir/setRC.tcl
+  if {![grt::have_routes]} {
+    utl::error CHK 8 "CHECK_GLOBAL_ROUTE is set, but [file tail $odb_file] holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate (estimate_parasitics -global_routing)"
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
@@ -182,6 +194,28 @@ foreach clock [lsort $clocks] {
     if {$group eq "ports"} {
       set name [lindex $ranked [expr {$high - $reference > $reference - $low ? "end" : 0}] 1]
       dict set farthest $clock [list $distance $name]
+    }
+  }
+}
+
+# port registers farthest from the mean, on request
+if {$list_count > 0} {
+  foreach clock [lsort $clocks] {
+    set reference [dict get $register_mean $clock]
+    set ranked [lsort -real -decreasing -index 0 [lmap sink $sinks($clock,ports) {
+      list [expr {abs([lindex $sink 0] - $reference)}] {*}$sink
+    }]]
+    puts ""
+    puts "$clock port registers farthest from the mean ([format %.1f $reference] ps):"
+    foreach entry [lrange $ranked 0 [expr {$list_count - 1}]] {
+      lassign $entry distance latency name
+      set clock_net "-"
+      foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          set clock_net [get_full_name [get_nets -of_objects $pin]]
+        }
+      }
+      puts [format "  %8.1f %8.1f  %s  (%s)" [expr {$latency - $reference}] $latency $name $clock_net]
     }
   }
 }
