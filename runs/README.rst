@@ -203,14 +203,37 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 0
      - not routed
      -
+   * - R5
+     - commit 840b7cd (flow of 16d6396, route to pass 10)
+     - clean build folder to GDS, detailed route to its end
+     - 55,948
+     - -96.5 (sign-off)
+     - -4,793 (sign-off)
+     - -122.2 (sign-off, FF)
+     - 0
+     - 31,277 after pass 0, 7,512 after pass 1, 0 after pass 8
+     - 7,378
+   * - R5e
+     - commit 840b7cd, make eco
+     - post-route repair on R5, stopped in its detailed route
+     -
+     - +7.4 (flow, extracted)
+     - 0 (flow)
+     - -71.4 (flow, extracted)
+     -
+     - not routed to the end
+     -
 
 P7 is the placement of CI's run in a clean clone, which does not route
 globally, so it has no overflow figure. C1 and C2 are timed with placement
 parasitics after the stage's own repair, and R1 with global-route parasitics
-after the global-route stage's repair. R3 is timed by the whole sign-off run
-with extracted parasitics, setup at SS and hold at FF.
+after the global-route stage's repair. R3 and R5 are timed by the whole
+sign-off run with extracted parasitics, setup at SS and hold at FF; R5e by the
+flow's own timing with R5's extracted parasitics and estimates for the nets
+it changed.
 
 Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
 ``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
-``first_signoff.rst`` (R2's sign-off trial, R3) and ``hold_cells.rst`` (C3, R4).
+``first_signoff.rst`` (R2's sign-off trial, R3), ``hold_cells.rst`` (C3, R4)
+and ``route_passes.rst`` (R5, its sign-off runs, R5e).

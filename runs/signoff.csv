@@ -8,11 +8,11 @@ skua_apm,core_area_um2,42790.2
 skua_apm,die_area_um2,44645.5
 skua_apm,excepted_endpoints,4
 skua_apm,exceptions,5
-skua_apm,hold_slack_ns,-0.124814
+skua_apm,hold_slack_ns,-0.12221
 skua_apm,max_delays_ns,1.176
 skua_apm,period_ns,1.176
-skua_apm,power_mw,87.8713
-skua_apm,setup_slack_ns,-0.075262
+skua_apm,power_mw,87.8754
+skua_apm,setup_slack_ns,-0.096531
 skua_apm,synth_cells,41276
 skua_apm,timed_endpoints,38754
-skua_apm,wire_length_um,873260
+skua_apm,wire_length_um,873663

@@ -1,0 +1,125 @@
+Detailed route to the end (R5) and the post-route repair (R5e)
+==============================================================
+
+R5 is the flow of R3 with the detailed route bounded at pass 10 instead of
+pass 1 (``flow/skua_apm/route.mk``), run on a new machine from an empty
+build folder: ``make grt``, then ``make route`` on 12 threads and
+``make signoff``, in the working checkout while the commits from
+``b31fe33`` to ``840b7cd`` landed. None of those commits changes an input of
+a stage before the detailed route, and R5 repeated R3 figure for figure up
+to the end of its second detailed pass: 42,428 placed cells, 6,153 hold
+buffers at the clock tree stage, -23.9 / -806.6 / -103.9 ps at global route,
+31,277 and 7,512 violations after passes 0 and 1.
+
+Stage times, with clock tree trials on three other threads from the start of
+the detailed route::
+
+    synthesis to clock tree       34 min   (8 threads)
+    global route                  44 min   (hold pass 31 min)
+    detailed route              2 h 54 min  (12 threads, 31.4 GB at its peak)
+
+The detailed route
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 31,277
+     - 32.4
+   * - 1
+     - 7,512
+     - 52.0
+   * - 2
+     - 6,676
+     - 39.7
+   * - 3
+     - 393
+     - 22.5
+   * - 4
+     - 40
+     - 6.6
+   * - 5
+     - 20
+     - 1.4
+   * - 6
+     - 18
+     - 1.5
+   * - 7
+     - 18
+     - 1.5
+   * - 8
+     - 0
+     - 10.4
+
+The route ended clean after pass 8, before the bound, with 873,662 um of
+wire (M2 110,875, M3 199,790, M4 143,116, M5 144,057, M6 197,590, M7
+78,231) and 765,256 vias. The first three passes took 124 of the 168
+minutes; pass 3 removed 94% of what was left, and the passes after it ran
+only where violations remained. R3's route, stopped after pass 1, needed
+only more passes, as ``first_signoff.rst`` concluded.
+
+Sign-off of R5
+--------------
+
+``make signoff`` then made the fill, the final report and the GDS, and ran
+``signoff run signoff/skua_apm.toml`` whole on the hand-off files (about 31
+minutes) and the project's own checks::
+
+    SIGNOFF FAIL skua_apm (not signed off): 22 passed; failed: routing, ir,
+    drc, lvs; open: slack, clocks, electrical
+
+Routing, IR drop, DRC and LVS failed only on their pending rows from R3
+("nothing fails under the pending row ... remove the row"): the route has no
+violation, sign-off's DRC finds no marker outside the 16 rules that stock
+blocks break too (56,296 markers there, not judged), LVS traces every net,
+and the drop is 2.39% on VDD and 1.98% on VSS with the new feed points. The
+rows were taken out. What stays open::
+
+    slack      setup -96.5 ps at SS, 234 endpoints, 4.79 ns in all
+               hold -122.2 ps at FF (1,417 endpoints), -106.3 at TT, -79.9 at SS
+               worst hold: u_regfile.g_port[1].g_register[0].word[2] QN to
+               u_walker.gen_lane[1].u_lane.offer_tpl[67] SI
+    clocks     port skew 173.7 ps at SS against 58.8 (556 of 6,857 registers),
+               161.3 at TT, 152.2 at FF; clock slew 183.2 ps at TT (185 pins)
+    electrical slew over 320 ps at 500 pins at SS (worst 458 ps at a clock
+               gate enable); 5 scan ports with no port buffer
+
+Other figures: 55,948 cells (56,070 placed instances with the macros and
+taps), 7,378 um2 of cells, 50.8% utilization with the macros, 87.9 mW over
+the failover window, core_clk insertion 463 ps at SS. The project's own
+checks: the floorplan and scan check passed, the scan shift simulation
+passed on all 16 chains of the final netlist (1,912 cycles), the four-state
+reset check passed, and the clock check failed at both corners (port
+registers 91.1 ps from the mean at slow and 81.3 ps at fast against 30 ps;
+trees 31.9 and 32.6 ps apart).
+
+The same hand-off with the pending rows brought up to date went through the
+whole run again (S2, ``signoff run signoff/skua_apm.toml --record``, which
+wrote ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN skua_apm (not signed off): 25 passed; open: slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Post-route repair (R5e)
+-----------------------
+
+``make eco`` ran on R5's routed database. Its timing, with R5's extracted
+parasitics read for each corner, started at -96.5 ps setup, -10.6 ns TNS and
+-122.2 ps hold, as sign-off's did. It buffered the five scan ports, fixed
+131 slew violations (92 buffers, 13 resized cells), brought setup to
++7.4 ps (87 cells resized, 14 buffers) and hold to -71.4 ps (-1.18 ns in
+all, 1.2% more cell area), and marked 5,316 nets to route again. The
+incremental global route passed; its detailed route worked through every
+region of the block in its first pass, reached 10% in 8 minutes with no
+violation, and was stopped, since it would not have ended before this
+session's sign-off. On the small example block of the kit the same script
+routed its changes clean in four passes. Two traps were found and are
+written into the scripts: a detailed route after an extraction in the same
+session loses connections on nets it never touched, so extraction runs in a
+session of its own (``flow/skua_apm/eco_extract.tcl``), and the stored
+global routes must be loaded before the repair, or its rebuffering stops
+(RSZ-0074).
