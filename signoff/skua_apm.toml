@@ -55,6 +55,6 @@ from_ns = "failover_start_ns"
 to_ns = "failover_end_ns"
 # feed points: bumps 50 um apart for each rail over the die, 16 um pads on the M9 straps, written by flow/power_sources.py
 # VDD: 24 bumps, 198 points
-sources.VDD = [["M9", 10.760, 4.500], ["M9", 10.760, 6.500], ["M9", 10.760, 8.500], ["M9", 10.760, 10.500], ["M9", 10.760, 12.500], ["M9", 10.760, 14.500], ["M9", 10.760, 16.500], ["M9", 10.760, 18.500], ["M9", 10.760, 20.500], ["M9", 10.760, 54.500], ["M9", 10.760, 56.500], ["M9", 10.760, 58.500], ["M9", 10.760, 60.500], ["M9", 10.760, 62.500], ["M9", 10.760, 64.500], ["M9", 10.760, 66.500], ["M9", 10.760, 68.500], ["M9", 10.760, 70.500], ["M9", 10.760, 104.500], ["M9", 10.760, 106.500], ["M9", 10.760, 108.500], ["M9", 10.760, 110.500], ["M9", 10.760, 112.500], ["M9", 10.760, 114.500], ["M9", 10.760, 116.500], ["M9", 10.760, 118.500], ["M9", 10.760, 120.500], ["M9", 10.760, 154.500], ["M9", 10.760, 156.500], ["M9", 10.760, 158.500], ["M9", 10.760, 160.500], ["M9", 10.760, 162.500], ["M9", 10.760, 164.500], ["M9", 53.960, 4.500], ["M9", 53.960, 6.500], ["M9", 53.960, 8.500], ["M9", 53.960, 10.500], ["M9", 53.960, 12.500], ["M9", 53.960, 14.500], ["M9", 53.960, 16.500], ["M9", 53.960, 18.500], ["M9", 53.960, 20.500], ["M9", 53.960, 54.500], ["M9", 53.960, 56.500], ["M9", 53.960, 58.500], ["M9", 53.960, 60.500], ["M9", 53.960, 62.500], ["M9", 53.960, 64.500], ["M9", 53.960, 66.500], ["M9", 53.960, 68.500], ["M9", 53.960, 70.500], ["M9", 53.960, 104.500], ["M9", 53.960, 106.500], ["M9", 53.960, 108.500], ["M9", 53.960, 110.500], ["M9", 53.960, 112.500], ["M9", 53.960, 114.500], ["M9", 53.960, 116.500], ["M9", 53.960, 118.500], ["M9", 53.960, 120.500], ["M9", 53.960, 154.500], ["M9", 53.960, 156.500], ["M9", 53.960, 158.500], ["M9", 53.960, 160.500], ["M9", 53.960, 162.500], ["M9", 53.960, 164.500], ["M9", 118.760, 4.500], ["M9", 118.760, 6.500], ["M9", 118.760, 8.500], ["M9", 118.760, 10.500], ["M9", 118.760, 12.500], ["M9", 118.760, 14.500], ["M9", 118.760, 16.500], ["M9", 118.760, 18.500], ["M9", 118.760, 20.500], ["M9", 118.760, 54.500], ["M9", 118.760, 56.500], ["M9", 118.760, 58.500], ["M9", 118.760, 60.500], ["M9", 118.760, 62.500], ["M9", 118.760, 64.500], ["M9", 118.760, 66.500], ["M9", 118.760, 68.500], ["M9", 118.760, 70.500], ["M9", 118.760, 104.500], ["M9", 118.760, 106.500], ["M9", 118.760, 108.500], ["M9", 118.760, 110.500], ["M9", 118.760, 112.500], ["M9", 118.760, 114.500], ["M9", 118.760, 116.500], ["M9", 118.760, 118.500], ["M9", 118.760, 120.500], ["M9", 118.760, 154.500], ["M9", 118.760, 156.500], ["M9", 118.760, 158.500], ["M9", 118.760, 160.500], ["M9", 118.760, 162.500], ["M9", 118.760, 164.500], ["M9", 161.960, 4.500], ["M9", 161.960, 6.500], ["M9", 161.960, 8.500], ["M9", 161.960, 10.500], ["M9", 161.960, 12.500], ["M9", 161.960, 14.500], ["M9", 161.960, 16.500], ["M9", 161.960, 18.500], ["M9", 161.960, 20.500], ["M9", 161.960, 54.500], ["M9", 161.960, 56.500], ["M9", 161.960, 58.500], ["M9", 161.960, 60.500], ["M9", 161.960, 62.500], ["M9", 161.960, 64.500], ["M9", 161.960, 66.500], ["M9", 161.960, 68.500], ["M9", 161.960, 70.500], ["M9", 161.960, 104.500], ["M9", 161.960, 106.500], ["M9", 161.960, 108.500], ["M9", 161.960, 110.500], ["M9", 161.960, 112.500], ["M9", 161.960, 114.500], ["M9", 161.960, 116.500], ["M9", 161.960, 118.500], ["M9", 161.960, 120.500], ["M9", 161.960, 154.500], ["M9", 161.960, 156.500], ["M9", 161.960, 158.500], ["M9", 161.960, 160.500], ["M9", 161.960, 162.500], ["M9", 161.960, 164.500], ["M9", 205.160, 4.500], ["M9", 205.160, 6.500], ["M9", 205.160, 8.500], ["M9", 205.160, 10.500], ["M9", 205.160, 12.500], ["M9", 205.160, 14.500], ["M9", 205.160, 16.500], ["M9", 205.160, 18.500], ["M9", 205.160, 20.500], ["M9", 205.160, 54.500], ["M9", 205.160, 56.500], ["M9", 205.160, 58.500], ["M9", 205.160, 60.500], ["M9", 205.160, 62.500], ["M9", 205.160, 64.500], ["M9", 205.160, 66.500], ["M9", 205.160, 68.500], ["M9", 205.160, 70.500], ["M9", 205.160, 104.500], ["M9", 205.160, 106.500], ["M9", 205.160, 108.500], ["M9", 205.160, 110.500], ["M9", 205.160, 112.500], ["M9", 205.160, 114.500], ["M9", 205.160, 116.500], ["M9", 205.160, 118.500], ["M9", 205.160, 120.500], ["M9", 205.160, 154.500], ["M9", 205.160, 156.500], ["M9", 205.160, 158.500], ["M9", 205.160, 160.500], ["M9", 205.160, 162.500], ["M9", 205.160, 164.500], ["M9", 248.360, 4.500], ["M9", 248.360, 6.500], ["M9", 248.360, 8.500], ["M9", 248.360, 10.500], ["M9", 248.360, 12.500], ["M9", 248.360, 14.500], ["M9", 248.360, 16.500], ["M9", 248.360, 18.500], ["M9", 248.360, 20.500], ["M9", 248.360, 54.500], ["M9", 248.360, 56.500], ["M9", 248.360, 58.500], ["M9", 248.360, 60.500], ["M9", 248.360, 62.500], ["M9", 248.360, 64.500], ["M9", 248.360, 66.500], ["M9", 248.360, 68.500], ["M9", 248.360, 70.500], ["M9", 248.360, 104.500], ["M9", 248.360, 106.500], ["M9", 248.360, 108.500], ["M9", 248.360, 110.500], ["M9", 248.360, 112.500], ["M9", 248.360, 114.500], ["M9", 248.360, 116.500], ["M9", 248.360, 118.500], ["M9", 248.360, 120.500], ["M9", 248.360, 154.500], ["M9", 248.360, 156.500], ["M9", 248.360, 158.500], ["M9", 248.360, 160.500], ["M9", 248.360, 162.500], ["M9", 248.360, 164.500]]
+sources.VDD = [["M9", 15.720, 4.500], ["M9", 15.720, 6.500], ["M9", 15.720, 8.500], ["M9", 15.720, 10.500], ["M9", 15.720, 12.500], ["M9", 15.720, 14.500], ["M9", 15.720, 16.500], ["M9", 15.720, 18.500], ["M9", 15.720, 20.500], ["M9", 15.720, 54.500], ["M9", 15.720, 56.500], ["M9", 15.720, 58.500], ["M9", 15.720, 60.500], ["M9", 15.720, 62.500], ["M9", 15.720, 64.500], ["M9", 15.720, 66.500], ["M9", 15.720, 68.500], ["M9", 15.720, 70.500], ["M9", 15.720, 104.500], ["M9", 15.720, 106.500], ["M9", 15.720, 108.500], ["M9", 15.720, 110.500], ["M9", 15.720, 112.500], ["M9", 15.720, 114.500], ["M9", 15.720, 116.500], ["M9", 15.720, 118.500], ["M9", 15.720, 120.500], ["M9", 15.720, 154.500], ["M9", 15.720, 156.500], ["M9", 15.720, 158.500], ["M9", 15.720, 160.500], ["M9", 15.720, 162.500], ["M9", 15.720, 164.500], ["M9", 58.920, 4.500], ["M9", 58.920, 6.500], ["M9", 58.920, 8.500], ["M9", 58.920, 10.500], ["M9", 58.920, 12.500], ["M9", 58.920, 14.500], ["M9", 58.920, 16.500], ["M9", 58.920, 18.500], ["M9", 58.920, 20.500], ["M9", 58.920, 54.500], ["M9", 58.920, 56.500], ["M9", 58.920, 58.500], ["M9", 58.920, 60.500], ["M9", 58.920, 62.500], ["M9", 58.920, 64.500], ["M9", 58.920, 66.500], ["M9", 58.920, 68.500], ["M9", 58.920, 70.500], ["M9", 58.920, 104.500], ["M9", 58.920, 106.500], ["M9", 58.920, 108.500], ["M9", 58.920, 110.500], ["M9", 58.920, 112.500], ["M9", 58.920, 114.500], ["M9", 58.920, 116.500], ["M9", 58.920, 118.500], ["M9", 58.920, 120.500], ["M9", 58.920, 154.500], ["M9", 58.920, 156.500], ["M9", 58.920, 158.500], ["M9", 58.920, 160.500], ["M9", 58.920, 162.500], ["M9", 58.920, 164.500], ["M9", 102.120, 4.500], ["M9", 102.120, 6.500], ["M9", 102.120, 8.500], ["M9", 102.120, 10.500], ["M9", 102.120, 12.500], ["M9", 102.120, 14.500], ["M9", 102.120, 16.500], ["M9", 102.120, 18.500], ["M9", 102.120, 20.500], ["M9", 102.120, 54.500], ["M9", 102.120, 56.500], ["M9", 102.120, 58.500], ["M9", 102.120, 60.500], ["M9", 102.120, 62.500], ["M9", 102.120, 64.500], ["M9", 102.120, 66.500], ["M9", 102.120, 68.500], ["M9", 102.120, 70.500], ["M9", 102.120, 104.500], ["M9", 102.120, 106.500], ["M9", 102.120, 108.500], ["M9", 102.120, 110.500], ["M9", 102.120, 112.500], ["M9", 102.120, 114.500], ["M9", 102.120, 116.500], ["M9", 102.120, 118.500], ["M9", 102.120, 120.500], ["M9", 102.120, 154.500], ["M9", 102.120, 156.500], ["M9", 102.120, 158.500], ["M9", 102.120, 160.500], ["M9", 102.120, 162.500], ["M9", 102.120, 164.500], ["M9", 166.920, 4.500], ["M9", 166.920, 6.500], ["M9", 166.920, 8.500], ["M9", 166.920, 10.500], ["M9", 166.920, 12.500], ["M9", 166.920, 14.500], ["M9", 166.920, 16.500], ["M9", 166.920, 18.500], ["M9", 166.920, 20.500], ["M9", 166.920, 54.500], ["M9", 166.920, 56.500], ["M9", 166.920, 58.500], ["M9", 166.920, 60.500], ["M9", 166.920, 62.500], ["M9", 166.920, 64.500], ["M9", 166.920, 66.500], ["M9", 166.920, 68.500], ["M9", 166.920, 70.500], ["M9", 166.920, 104.500], ["M9", 166.920, 106.500], ["M9", 166.920, 108.500], ["M9", 166.920, 110.500], ["M9", 166.920, 112.500], ["M9", 166.920, 114.500], ["M9", 166.920, 116.500], ["M9", 166.920, 118.500], ["M9", 166.920, 120.500], ["M9", 166.920, 154.500], ["M9", 166.920, 156.500], ["M9", 166.920, 158.500], ["M9", 166.920, 160.500], ["M9", 166.920, 162.500], ["M9", 166.920, 164.500], ["M9", 210.120, 4.500], ["M9", 210.120, 6.500], ["M9", 210.120, 8.500], ["M9", 210.120, 10.500], ["M9", 210.120, 12.500], ["M9", 210.120, 14.500], ["M9", 210.120, 16.500], ["M9", 210.120, 18.500], ["M9", 210.120, 20.500], ["M9", 210.120, 54.500], ["M9", 210.120, 56.500], ["M9", 210.120, 58.500], ["M9", 210.120, 60.500], ["M9", 210.120, 62.500], ["M9", 210.120, 64.500], ["M9", 210.120, 66.500], ["M9", 210.120, 68.500], ["M9", 210.120, 70.500], ["M9", 210.120, 104.500], ["M9", 210.120, 106.500], ["M9", 210.120, 108.500], ["M9", 210.120, 110.500], ["M9", 210.120, 112.500], ["M9", 210.120, 114.500], ["M9", 210.120, 116.500], ["M9", 210.120, 118.500], ["M9", 210.120, 120.500], ["M9", 210.120, 154.500], ["M9", 210.120, 156.500], ["M9", 210.120, 158.500], ["M9", 210.120, 160.500], ["M9", 210.120, 162.500], ["M9", 210.120, 164.500], ["M9", 253.320, 4.500], ["M9", 253.320, 6.500], ["M9", 253.320, 8.500], ["M9", 253.320, 10.500], ["M9", 253.320, 12.500], ["M9", 253.320, 14.500], ["M9", 253.320, 16.500], ["M9", 253.320, 18.500], ["M9", 253.320, 20.500], ["M9", 253.320, 54.500], ["M9", 253.320, 56.500], ["M9", 253.320, 58.500], ["M9", 253.320, 60.500], ["M9", 253.320, 62.500], ["M9", 253.320, 64.500], ["M9", 253.320, 66.500], ["M9", 253.320, 68.500], ["M9", 253.320, 70.500], ["M9", 253.320, 104.500], ["M9", 253.320, 106.500], ["M9", 253.320, 108.500], ["M9", 253.320, 110.500], ["M9", 253.320, 112.500], ["M9", 253.320, 114.500], ["M9", 253.320, 116.500], ["M9", 253.320, 118.500], ["M9", 253.320, 120.500], ["M9", 253.320, 154.500], ["M9", 253.320, 156.500], ["M9", 253.320, 158.500], ["M9", 253.320, 160.500], ["M9", 253.320, 162.500], ["M9", 253.320, 164.500]]
 # VSS: 15 bumps, 135 points
-sources.VSS = [["M9", 29.160, 29.500], ["M9", 29.160, 31.500], ["M9", 29.160, 33.500], ["M9", 29.160, 35.500], ["M9", 29.160, 37.500], ["M9", 29.160, 39.500], ["M9", 29.160, 41.500], ["M9", 29.160, 43.500], ["M9", 29.160, 45.500], ["M9", 29.160, 79.500], ["M9", 29.160, 81.500], ["M9", 29.160, 83.500], ["M9", 29.160, 85.500], ["M9", 29.160, 87.500], ["M9", 29.160, 89.500], ["M9", 29.160, 91.500], ["M9", 29.160, 93.500], ["M9", 29.160, 95.500], ["M9", 29.160, 129.500], ["M9", 29.160, 131.500], ["M9", 29.160, 133.500], ["M9", 29.160, 135.500], ["M9", 29.160, 137.500], ["M9", 29.160, 139.500], ["M9", 29.160, 141.500], ["M9", 29.160, 143.500], ["M9", 29.160, 145.500], ["M9", 93.960, 29.500], ["M9", 93.960, 31.500], ["M9", 93.960, 33.500], ["M9", 93.960, 35.500], ["M9", 93.960, 37.500], ["M9", 93.960, 39.500], ["M9", 93.960, 41.500], ["M9", 93.960, 43.500], ["M9", 93.960, 45.500], ["M9", 93.960, 79.500], ["M9", 93.960, 81.500], ["M9", 93.960, 83.500], ["M9", 93.960, 85.500], ["M9", 93.960, 87.500], ["M9", 93.960, 89.500], ["M9", 93.960, 91.500], ["M9", 93.960, 93.500], ["M9", 93.960, 95.500], ["M9", 93.960, 129.500], ["M9", 93.960, 131.500], ["M9", 93.960, 133.500], ["M9", 93.960, 135.500], ["M9", 93.960, 137.500], ["M9", 93.960, 139.500], ["M9", 93.960, 141.500], ["M9", 93.960, 143.500], ["M9", 93.960, 145.500], ["M9", 137.160, 29.500], ["M9", 137.160, 31.500], ["M9", 137.160, 33.500], ["M9", 137.160, 35.500], ["M9", 137.160, 37.500], ["M9", 137.160, 39.500], ["M9", 137.160, 41.500], ["M9", 137.160, 43.500], ["M9", 137.160, 45.500], ["M9", 137.160, 79.500], ["M9", 137.160, 81.500], ["M9", 137.160, 83.500], ["M9", 137.160, 85.500], ["M9", 137.160, 87.500], ["M9", 137.160, 89.500], ["M9", 137.160, 91.500], ["M9", 137.160, 93.500], ["M9", 137.160, 95.500], ["M9", 137.160, 129.500], ["M9", 137.160, 131.500], ["M9", 137.160, 133.500], ["M9", 137.160, 135.500], ["M9", 137.160, 137.500], ["M9", 137.160, 139.500], ["M9", 137.160, 141.500], ["M9", 137.160, 143.500], ["M9", 137.160, 145.500], ["M9", 180.360, 29.500], ["M9", 180.360, 31.500], ["M9", 180.360, 33.500], ["M9", 180.360, 35.500], ["M9", 180.360, 37.500], ["M9", 180.360, 39.500], ["M9", 180.360, 41.500], ["M9", 180.360, 43.500], ["M9", 180.360, 45.500], ["M9", 180.360, 79.500], ["M9", 180.360, 81.500], ["M9", 180.360, 83.500], ["M9", 180.360, 85.500], ["M9", 180.360, 87.500], ["M9", 180.360, 89.500], ["M9", 180.360, 91.500], ["M9", 180.360, 93.500], ["M9", 180.360, 95.500], ["M9", 180.360, 129.500], ["M9", 180.360, 131.500], ["M9", 180.360, 133.500], ["M9", 180.360, 135.500], ["M9", 180.360, 137.500], ["M9", 180.360, 139.500], ["M9", 180.360, 141.500], ["M9", 180.360, 143.500], ["M9", 180.360, 145.500], ["M9", 245.160, 29.500], ["M9", 245.160, 31.500], ["M9", 245.160, 33.500], ["M9", 245.160, 35.500], ["M9", 245.160, 37.500], ["M9", 245.160, 39.500], ["M9", 245.160, 41.500], ["M9", 245.160, 43.500], ["M9", 245.160, 45.500], ["M9", 245.160, 79.500], ["M9", 245.160, 81.500], ["M9", 245.160, 83.500], ["M9", 245.160, 85.500], ["M9", 245.160, 87.500], ["M9", 245.160, 89.500], ["M9", 245.160, 91.500], ["M9", 245.160, 93.500], ["M9", 245.160, 95.500], ["M9", 245.160, 129.500], ["M9", 245.160, 131.500], ["M9", 245.160, 133.500], ["M9", 245.160, 135.500], ["M9", 245.160, 137.500], ["M9", 245.160, 139.500], ["M9", 245.160, 141.500], ["M9", 245.160, 143.500], ["M9", 245.160, 145.500]]
+sources.VSS = [["M9", 34.120, 29.500], ["M9", 34.120, 31.500], ["M9", 34.120, 33.500], ["M9", 34.120, 35.500], ["M9", 34.120, 37.500], ["M9", 34.120, 39.500], ["M9", 34.120, 41.500], ["M9", 34.120, 43.500], ["M9", 34.120, 45.500], ["M9", 34.120, 79.500], ["M9", 34.120, 81.500], ["M9", 34.120, 83.500], ["M9", 34.120, 85.500], ["M9", 34.120, 87.500], ["M9", 34.120, 89.500], ["M9", 34.120, 91.500], ["M9", 34.120, 93.500], ["M9", 34.120, 95.500], ["M9", 34.120, 129.500], ["M9", 34.120, 131.500], ["M9", 34.120, 133.500], ["M9", 34.120, 135.500], ["M9", 34.120, 137.500], ["M9", 34.120, 139.500], ["M9", 34.120, 141.500], ["M9", 34.120, 143.500], ["M9", 34.120, 145.500], ["M9", 77.320, 29.500], ["M9", 77.320, 31.500], ["M9", 77.320, 33.500], ["M9", 77.320, 35.500], ["M9", 77.320, 37.500], ["M9", 77.320, 39.500], ["M9", 77.320, 41.500], ["M9", 77.320, 43.500], ["M9", 77.320, 45.500], ["M9", 77.320, 79.500], ["M9", 77.320, 81.500], ["M9", 77.320, 83.500], ["M9", 77.320, 85.500], ["M9", 77.320, 87.500], ["M9", 77.320, 89.500], ["M9", 77.320, 91.500], ["M9", 77.320, 93.500], ["M9", 77.320, 95.500], ["M9", 77.320, 129.500], ["M9", 77.320, 131.500], ["M9", 77.320, 133.500], ["M9", 77.320, 135.500], ["M9", 77.320, 137.500], ["M9", 77.320, 139.500], ["M9", 77.320, 141.500], ["M9", 77.320, 143.500], ["M9", 77.320, 145.500], ["M9", 142.120, 29.500], ["M9", 142.120, 31.500], ["M9", 142.120, 33.500], ["M9", 142.120, 35.500], ["M9", 142.120, 37.500], ["M9", 142.120, 39.500], ["M9", 142.120, 41.500], ["M9", 142.120, 43.500], ["M9", 142.120, 45.500], ["M9", 142.120, 79.500], ["M9", 142.120, 81.500], ["M9", 142.120, 83.500], ["M9", 142.120, 85.500], ["M9", 142.120, 87.500], ["M9", 142.120, 89.500], ["M9", 142.120, 91.500], ["M9", 142.120, 93.500], ["M9", 142.120, 95.500], ["M9", 142.120, 129.500], ["M9", 142.120, 131.500], ["M9", 142.120, 133.500], ["M9", 142.120, 135.500], ["M9", 142.120, 137.500], ["M9", 142.120, 139.500], ["M9", 142.120, 141.500], ["M9", 142.120, 143.500], ["M9", 142.120, 145.500], ["M9", 185.320, 29.500], ["M9", 185.320, 31.500], ["M9", 185.320, 33.500], ["M9", 185.320, 35.500], ["M9", 185.320, 37.500], ["M9", 185.320, 39.500], ["M9", 185.320, 41.500], ["M9", 185.320, 43.500], ["M9", 185.320, 45.500], ["M9", 185.320, 79.500], ["M9", 185.320, 81.500], ["M9", 185.320, 83.500], ["M9", 185.320, 85.500], ["M9", 185.320, 87.500], ["M9", 185.320, 89.500], ["M9", 185.320, 91.500], ["M9", 185.320, 93.500], ["M9", 185.320, 95.500], ["M9", 185.320, 129.500], ["M9", 185.320, 131.500], ["M9", 185.320, 133.500], ["M9", 185.320, 135.500], ["M9", 185.320, 137.500], ["M9", 185.320, 139.500], ["M9", 185.320, 141.500], ["M9", 185.320, 143.500], ["M9", 185.320, 145.500], ["M9", 228.520, 29.500], ["M9", 228.520, 31.500], ["M9", 228.520, 33.500], ["M9", 228.520, 35.500], ["M9", 228.520, 37.500], ["M9", 228.520, 39.500], ["M9", 228.520, 41.500], ["M9", 228.520, 43.500], ["M9", 228.520, 45.500], ["M9", 228.520, 79.500], ["M9", 228.520, 81.500], ["M9", 228.520, 83.500], ["M9", 228.520, 85.500], ["M9", 228.520, 87.500], ["M9", 228.520, 89.500], ["M9", 228.520, 91.500], ["M9", 228.520, 93.500], ["M9", 228.520, 95.500], ["M9", 228.520, 129.500], ["M9", 228.520, 131.500], ["M9", 228.520, 133.500], ["M9", 228.520, 135.500], ["M9", 228.520, 137.500], ["M9", 228.520, 139.500], ["M9", 228.520, 141.500], ["M9", 228.520, 143.500], ["M9", 228.520, 145.500]]
