@@ -223,6 +223,56 @@ design. Area is standard-cell area without macros (14,141 um2).
      -
      - not routed to the end
      -
+   * - C4
+     - trial on R5's placement
+     - clock tree, memories on buffers of their own
+     -
+     - -23.0
+     - -47.6
+     - -22.1
+     -
+     - not routed
+     -
+   * - C5
+     - trial on R5's placement
+     - clock tree, C4 and long leaf feeds buffered
+     -
+     - met
+     - 0
+     - -15.2
+     -
+     - not routed
+     -
+   * - C6
+     - trial on R5's placement
+     - clock tree, C5 and clock gates sized up and split into clones
+     -
+     - met
+     - 0
+     - -12.9
+     -
+     - not routed
+     -
+   * - C7
+     - trial on R5's placement
+     - clock tree, C6 with memory buffers beside their leaf buffers
+     -
+     - met
+     - 0
+     - +6.6
+     -
+     - not routed
+     -
+   * - R6
+     - trial on R5's placement
+     - global route on C7, cfg_clk balanced with the routes
+     -
+     - -27.5 (global route)
+     - -400.7 (global route)
+     - -7.1 (global route)
+     - 0
+     - not routed
+     - 7,248
 
 P7 is the placement of CI's run in a clean clone, which does not route
 globally, so it has no overflow figure. C1 and C2 are timed with placement
@@ -230,10 +280,12 @@ parasitics after the stage's own repair, and R1 with global-route parasitics
 after the global-route stage's repair. R3 and R5 are timed by the whole
 sign-off run with extracted parasitics, setup at SS and hold at FF; R5e by the
 flow's own timing with R5's extracted parasitics and estimates for the nets
-it changed.
+it changed. C4 to C7 are clock tree trials on R5's placement, timed like C2,
+and R6 the global-route stage on C7, timed like R1.
 
 Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
 ``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
 ``first_signoff.rst`` (R2's sign-off trial, R3), ``hold_cells.rst`` (C3, R4)
-and ``route_passes.rst`` (R5, its sign-off runs, R5e).
+``route_passes.rst`` (R5, its sign-off runs, R5e) and ``clock_gate_clones.rst``
+(C4 to C7, R6).
