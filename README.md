@@ -18,7 +18,11 @@ machine: synthesis to GDS with the detailed route run to its end, the whole
 `signoff run signoff/skua_apm.toml` and the project's own checks (`make
 signoff`). It was run in the working checkout while the commits up to
 `37c2e8e` landed; none of them changes an input of a stage that R5 ran.
-Timing is sign-off's, with extracted parasitics.
+Timing is sign-off's, with extracted parasitics. The two commits after
+`e469179` change the flow: the power grid (`37165eb`) and the clock trees
+(`2e1f531`, judged at global route in run R6). No run has yet taken them
+through detailed routing and sign-off, so the figures below are those of the
+flow before them.
 
 | target | limit | result | run |
 |---|---|---|---|
