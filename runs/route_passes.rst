@@ -115,11 +115,11 @@ parasitics read for each corner, started at -96.5 ps setup, -10.6 ns TNS and
 all, 1.2% more cell area), and marked 5,316 nets to route again. The
 incremental global route passed; its detailed route worked through every
 region of the block in its first pass, reached 10% in 8 minutes with no
-violation, and was stopped, since it would not have ended before this
-session's sign-off. On the small example block of the kit the same script
+violation, and was stopped, since at that pace it would have taken longer
+than the route itself. On the small example block of the kit the same script
 routed its changes clean in four passes. Two traps were found and are
 written into the scripts: a detailed route after an extraction in the same
-session loses connections on nets it never touched, so extraction runs in a
-session of its own (``flow/skua_apm/eco_extract.tcl``), and the stored
+OpenROAD process loses connections on nets it never touched, so extraction
+runs in a process of its own (``flow/skua_apm/eco_extract.tcl``), and the stored
 global routes must be loaded before the repair, or its rebuffering stops
 (RSZ-0074).
