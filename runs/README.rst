@@ -273,9 +273,19 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 0
      - not routed
      - 7,248
+   * - P10
+     - commit da1728c (grid centred), CI
+     - detailed placement
+     - 42,479
+     - -59.3
+     - -139.6
+     - not timed
+     -
+     - not routed
+     - 6,166
 
-P7 is the placement of CI's run in a clean clone, which does not route
-globally, so it has no overflow figure. C1 and C2 are timed with placement
+P7 and P10 are placements of CI's runs in a clean clone, which do not route
+globally, so they have no overflow figure. C1 and C2 are timed with placement
 parasitics after the stage's own repair, and R1 with global-route parasitics
 after the global-route stage's repair. R3 and R5 are timed by the whole
 sign-off run with extracted parasitics, setup at SS and hold at FF; R5e by the

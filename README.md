@@ -143,13 +143,19 @@ Open (each is listed in `signoff/pending` with its figure):
 - The power grid's M7 and M9 straps are now centred over the core (9.6 um
   from the west and east edges instead of 4.6 and 14.5); the feed points in
   `signoff/skua_apm.toml` follow that grid. R5 ran with the earlier grid and
-  feed points; no run has routed the new grid yet.
+  feed points; no run has routed the new grid yet. CI's placement with it
+  (P10) came out at -59.3 ps and -139.6 ps TNS with ideal clocks, on four
+  paths of one walker lane register, against +4.6 ps for R5's placement:
+  the placer's result moved with the grid, and the clock tree stage's
+  repair has not yet been run on it.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
-and the scan shift simulation on the placed netlist. In a clean clone of
-commit `10e4361` it passed all six steps in about 32 minutes.
+and the scan shift simulation on the placed netlist. It passed all six
+steps in a clean clone of commit `da1728c` (about an hour, at low priority
+beside other runs), whose files other than the records and this README are
+those of `2e1f531`, the last commit that changes the flow.
 
 ## Layout of the repository
 
