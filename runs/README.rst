@@ -274,7 +274,7 @@ design. Area is standard-cell area without macros (14,141 um2).
      - not routed
      - 7,248
    * - P10
-     - commit da1728c (grid centred), CI
+     - flow of commit 2e1f531 (grid centred), CI
      - detailed placement
      - 42,479
      - -59.3

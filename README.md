@@ -153,9 +153,9 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in a clean clone of commit `da1728c` (about an hour, at low priority
-beside other runs), whose files other than the records and this README are
-those of `2e1f531`, the last commit that changes the flow.
+steps in a clean clone of a working commit whose files, other than the
+records and this README, equal those of `2e1f531`, the last commit that
+changes the flow (about an hour, at low priority beside other runs).
 
 ## Layout of the repository
 
