@@ -53,10 +53,9 @@ pass; the run ended in `SIGNOFF FAIL` only because their pending rows, from
 R3, still stood. With them taken out, the whole run on the same hand-off
 (S2, which wrote `runs/signoff.csv`) ends in `SIGNOFF OPEN`: 25 checks pass,
 and three are open, each in `signoff/pending` with its figure: slack, clocks
-and electrical. All three
-come mainly from the clock trees, and trials C4 to C7 with the global-route
-stage R6 cut the skew that causes them (below). This is a flat block, so
-flat timing across a hierarchy does not apply.
+and electrical. All three come mainly from the clock trees, and trials C4 to
+C7 with the global-route stage R6 cut the skew that causes them (below).
+This is a flat block, so flat timing across a hierarchy does not apply.
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4, set at trial
@@ -105,8 +104,8 @@ Open (each is listed in `signoff/pending` with its figure):
   register-file leaves against 60 ps. The project's own bound (30 ps on the
   1,023 registers next to the ports) is missed by 91.1 ps. The causes,
   found on R5's tree (`runs/clock_gate_clones.rst`): memories hung on
-  register leaves, leaves fed over more than 100 um of wire from branch buffers
-  across the macro row, and 65 clock gates each with a deep tree of its
+  register leaves, leaves fed over more than 100 um of wire from branch
+  buffers across the macro row, and 65 clock gates each with a deep tree of its
   own over much of the core, whose long nets came out up to 114 ps later
   with global-route parasitics than with the estimate they were balanced
   with. The clock tree stage now sizes the gates up and splits them into
