@@ -45,6 +45,36 @@ proc route_changed_nets {stage} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
   set route_start [clock seconds]
-  detailed_route {*}$route_args
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    # the router can stop at a pin of an untouched net that it finds no access point for
+    # (DRT-1231): the wires of every net on that pin's cell are then routed again as well
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$message: no cell $inst_name"
+    }
+    set freed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+    puts "$stage: no access point at $pin_name, the wires of $freed nets on its cell are routed again"
+  }
   return [expr {[clock seconds] - $route_start}]
 }
