@@ -343,6 +343,26 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 0
      - not routed
      - 7,262
+   * - C10
+     - P11, flow of commit d77291a
+     - clock tree, C9 with the moved clock gates on buffers of their own
+     - 50,270
+     - met
+     - 0
+     - -9.2
+     -
+     - not routed
+     - 7,096
+   * - R10
+     - C10
+     - global route
+     - 51,432
+     - +2.5 (func mode)
+     - 0 (global route)
+     - -0.2 (func mode)
+     - 0
+     - not routed
+     - 7,315
 
 P7 and P10 are placements of CI's runs in a clean clone, which do not route
 globally, so they have no overflow figure. C1 and C2 are timed with placement
@@ -358,6 +378,6 @@ Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
 ``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
 ``first_signoff.rst`` (R2's sign-off trial, R3), ``hold_cells.rst`` (C3, R4)
-``route_passes.rst`` (R5, its sign-off runs, R5e), ``clock_gate_clones.rst``
+``route_passes.rst`` (R5, its sign-off runs, R5e), ``clock_slew.rst`` (C10, R10), ``clock_gate_clones.rst``
 (C4 to C7, R6, R7), ``outline_50.rst`` (P11), ``scan_by_leaf.rst`` (C8, C9,
 R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database).

@@ -75,6 +75,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filt
 
 # move each late gate up the tree
 set moved 0
+set gate_nets {}
+dict for {name pin} $gate_pins {
+  dict set gate_nets $name [[[sta::sta_to_db_pin $pin] getNet] getName]
+}
 dict for {name pin} $gate_pins {
   lassign [slow_latency $pin] clock arrival
   set target [expr {[mean [dict get $latencies "free $clock"]] - ([mean [dict get $latencies $name]] - $arrival)}]
@@ -99,6 +103,72 @@ dict for {name pin} $gate_pins {
   }
   incr moved
 }
+
+# moved gates on buffers of their own
+# a gate moved up joins the net of a branch buffer beside that buffer's other loads: in run R9, 28
+# gates and 16 buffers on one BUFx12 saw up to 261 ps of clock slew at TT at global
+# route, and registers behind those gates up to 199 ps. the moved gates of a net that a buffer
+# drives are fed instead by new buffers of the same cell from the same input net, so that they keep
+# the level they were moved to; each new buffer takes at most gate_group gates within gate_span
+# (width and height of their box together).
+set ::gate_group 6
+set ::gate_span [ord::microns_to_dbu 40.0]
+
+# groups of at most gate_group items {iterm x y} within gate_span, halving the longer side
+proc split_gate_pins {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $::gate_group && $width + $height <= $::gate_span} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_gate_pins [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_gate_pins [lrange $sorted $half end]]]
+}
+
+set moved_by_net {}
+dict for {name pin} $gate_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[$iterm getNet] getName] ne [dict get $gate_nets $name]} {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend moved_by_net [[$iterm getNet] getName] [list $iterm $x $y]
+  }
+}
+set gate_feeds 0
+set at_root 0
+dict for {net_name items} $moved_by_net {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] || $driver eq "NULL" ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    incr at_root [llength $items]
+    continue
+  }
+  set branch [$driver getInst]
+  set input [[$branch findITerm A] getNet]
+  foreach group [split_gate_pins $items] {
+    set buffer [odb::dbInst_create $block [$branch getMaster] clkgate_feed_buf_$gate_feeds]
+    set feed [odb::dbNet_create $block clkgate_feed_net_$gate_feeds]
+    incr gate_feeds
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $feed
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    set count [llength $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $count}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "clock: moved gates fed by $gate_feeds buffers of their own, $at_root left on a clock port's net"
 
 # delay chains in front of the early gates
 proc delay_gates {gate_pins latencies tolerance cell} {
