@@ -240,13 +240,32 @@ pin-order:
 CHECK_CLOCKS = CHECK_ODB=$(HANDOFF)/final.odb CHECK_SDC=constraints/skua_apm_func.sdc \
 	CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef openroad -exit -no_init flow/check_clocks.tcl
 
-signoff: handoff-files
+# both revisions; each sign-off run records its figures in runs/signoff.csv
+.PHONY: signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: handoff-files
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) --record || status=1; \
 	openroad -python -exit flow/check_floorplan.py $(HANDOFF)/final.odb \
 	  --synchronizers $(RESULTS)/reset_sync_instances.txt --synthesized $(RESULTS)/1_synth.odb || status=1; \
 	bash tests/scan_shift/run.sh $(HANDOFF)/final.v build/scan_shift || status=1; \
 	bash tests/reset_x/run.sh || status=1; \
 	CHECK_CORNER=slow $(CHECK_CLOCKS) || status=1; \
 	CHECK_CORNER=fast $(CHECK_CLOCKS) || status=1; \
+	exit $$status
+
+# the ECO revision: its sign-off configuration, then the floorplan check and the clock check at both
+# corners on its final database; the scan shift simulation on its final netlist is part of make eco
+ECO_CHECK_CLOCKS = CHECK_ODB=$(ECO_HANDOFF)/final.odb CHECK_SDC=constraints/skua_apm_func.sdc \
+	CHECK_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init flow/check_clocks.tcl
+
+signoff-eco: eco
+	status=0; \
+	signoff run $(ECO_CONFIG) --record || status=1; \
+	openroad -python -exit flow/check_floorplan.py $(ECO_HANDOFF)/final.odb \
+	  --synchronizers $(RESULTS)/reset_sync_instances.txt --synthesized $(RESULTS)/1_synth.odb || status=1; \
+	CHECK_CORNER=slow $(ECO_CHECK_CLOCKS) || status=1; \
+	CHECK_CORNER=fast $(ECO_CHECK_CLOCKS) || status=1; \
 	exit $$status
