@@ -99,3 +99,88 @@ buffer did not stand at its centre.
 
 The change is in the clock tree stage (this commit). R10 has not been
 routed in detail: R9 was already in its detailed route.
+
+C11, R11: port register leaves balanced at the clock tree stage
+---------------------------------------------------------------
+
+The registers on port paths must stand within 58.8 ps of the mean clock
+arrival (sign-off) and within 30 ps (``flow/check_clocks.tcl``). In R9 and
+R10 two leaves set the figure at the slow corner: the receive entry
+registers' leaf (``clknet_leaf_8_core_clk_regs``) early and a leaf of the
+transmit port 3 template registers (``clknet_leaf_70_core_clk_regs``) late.
+
+C11 is C10 with one more step in the clock tree stage,
+``flow/skua_apm/port_leaves.tcl``: every clock net that feeds port
+registers is measured at the slow corner with placement estimates, and one
+whose port registers' mean stands over 12 ps from the clock's mean is fed
+from the net above its driver (late) or through BUFx4 delay buffers in
+front of its driver (early), in passes until none is left. R11 is the
+global-route stage on C11, from R9's placement like C10::
+
+  clock: 17 port register nets, 4 fed a level higher, 13 delay buffers in 3 passes, worst net mean 11.2 ps from its clock's mean (was 39.4 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route
+     - R10 (C10)
+     - R11 (C11)
+   * - Setup, func mode (SS)
+     - +2.5 ps
+     - +2.0 ps
+   * - Hold, func mode (FF)
+     - -0.2 ps
+     - -1.2 ps
+   * - core_clk registers at the slow corner: mean, spread
+     - 444.4 ps, 130.8 ps
+     - 446.7 ps, 174.9 ps
+   * - core_clk port registers from the mean, slow / fast
+     - 52.3 ps / 49.0 ps
+     - 61.2 ps / 45.0 ps
+   * - Clock pins over 60 ps at TT
+     - 7, worst 85 ps
+     - 9, worst 219 ps
+   * - Hold buffers in all, cells
+     - 5,539, 51,432
+     - 5,939, 51,528
+
+With placement estimates the receive entry leaf came within 11 ps of the
+mean; with the global routes it stood 61.2 ps early again, and the
+register spread grew by 44 ps. The clock wires' estimate at the clock tree
+stage (M5's resistance) and the global routes disagree by more than the
+bound, so a balance made at the clock tree stage does not hold. The step is
+not part of the flow; ``port_leaves.tcl`` is kept as the script that made
+C11.
+
+R12: port register leaves balanced at global route (stopped)
+------------------------------------------------------------
+
+Since the clock tree stage's estimates do not hold, R12 moves the same
+balance into the global-route stage, on C10, after the cfg_clk root
+balance of ``global_route_repair.tcl``, timed with the global routes. This
+form of ``port_leaves.tcl`` (the one in the repository; C11 ran an earlier
+one that inserted its delay buffers with ``insert_buffer`` and timed with
+placement estimates) makes its edits in the database between
+``global_route -start_incremental`` and ``-end_incremental`` in each pass.
+The hook lines of that run, ahead of the slew and capacitance repair::
+
+  set fh [open $::env(BLOCK_DIR)/clock_gates.tcl]
+  regexp {proc slow_latency \{pin\} \{.*?\n\}\n} [read $fh] slow_latency_proc
+  close $fh
+  eval $slow_latency_proc
+  set ::port_leaves_routed 1
+  source $::env(BLOCK_DIR)/port_leaves.tcl
+
+The balance itself worked with the global routes::
+
+  clock: 17 port register nets, 8 fed a level higher, 25 delay buffers in 7 passes, worst net mean 13.3 ps from its clock's mean (was 58.4 ps)
+
+but the stage's next repair stopped on the parasitics estimator's state::
+
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: global_route.tcl, 121 EST-0104
+
+A first form, which mixed database edits with ``insert_buffer``, stopped
+the same way before its first pass. R12 has no database, and the step is
+not in the flow. The net means above are those of whole clock nets; the
+registers' own spread within a net comes on top of them.
