@@ -341,7 +341,7 @@ design. Area is standard-cell area without macros (14,141 um2).
      - -2,098.6 (global route)
      - 0.0 (global route)
      - 0
-     - not routed
+     - 64 after pass 6, pass 7 running
      - 7,262
    * - C10
      - P11, flow of commit d77291a

@@ -154,5 +154,68 @@ R7 holds 8,194 hold buffers against R5's 6,153 at the clock tree stage and
 sits in a core 6% smaller, and most of its pass 1 violations are on M2 and
 M3 (eolKeepOut 2,619 on M2, metal spacing 1,233 on M3). R5 had the machine to
 itself, while R7 shared its cores with other runs for most of both passes,
-so their times are not comparable. R9, the flow's current state, carries
-6,130 hold buffers; it has not been routed.
+so their times are not comparable.
+
+R9 on the 50% outline
+---------------------
+
+R9 (flow of commit ``d77291a``, run from a worktree at ``79973c1``, whose
+stage inputs are the same) went from its global route into ``make signoff``
+with 12 threads for the detailed route. Most of the time it shared the
+machine with the clock tree and global-route trials C10 to R12 (3 threads
+each) and CI::
+
+  [INFO DRT-0199]   Number of violations = 35029.
+  [INFO DRT-0267] cpu time = 10:38:07, elapsed time = 00:55:22, memory = 22878.99 (MB), peak = 25653.70 (MB)
+  [INFO DRT-0199]   Number of violations = 9298.
+  [INFO DRT-0267] cpu time = 16:58:55, elapsed time = 01:27:22, memory = 24679.39 (MB), peak = 29206.00 (MB)
+  [INFO DRT-0199]   Number of violations = 8364.
+  [INFO DRT-0267] cpu time = 12:46:01, elapsed time = 01:06:38, memory = 24201.89 (MB), peak = 29206.00 (MB)
+  [INFO DRT-0199]   Number of violations = 744.
+  [INFO DRT-0267] cpu time = 08:48:15, elapsed time = 00:46:41, memory = 23808.36 (MB), peak = 29206.00 (MB)
+  [INFO DRT-0199]   Number of violations = 191.
+  [INFO DRT-0267] cpu time = 02:55:44, elapsed time = 00:20:15, memory = 23363.00 (MB), peak = 29206.00 (MB)
+  [INFO DRT-0199]   Number of violations = 89.
+  [INFO DRT-0267] cpu time = 00:44:53, elapsed time = 00:10:48, memory = 23107.21 (MB), peak = 29206.00 (MB)
+  [INFO DRT-0199]   Number of violations = 64.
+  [INFO DRT-0267] cpu time = 00:28:26, elapsed time = 00:21:34, memory = 23107.21 (MB), peak = 29206.00 (MB)
+  [INFO DRT-0195] Start 7th guides tiles iteration.
+      Completing 80% with 32 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - R5, violations after, minutes
+     - R9, violations after, minutes
+   * - 0
+     - 31,277, 32
+     - 35,029, 55
+   * - 1
+     - 7,512, 52
+     - 9,298, 87
+   * - 2
+     - 6,676, 40
+     - 8,364, 67
+   * - 3
+     - 393, 23
+     - 744, 47
+   * - 4
+     - 40, 7
+     - 191, 20
+   * - 5
+     - 20, 1
+     - 89, 11
+   * - 6
+     - 18, 2
+     - 64, 22
+   * - 7
+     - 18, 2
+     - running, 32 at 80%
+
+R9 carries 6,130 hold buffers against R5's 6,153 in a core 6% smaller,
+and its first three passes left more violations than R5's and took longer.
+Pass 7 was still running when this record was written (05:03 UTC, about
+5 h 26 min after the route began); the route, the final stage and the
+sign-off run go on in ``make signoff``'s folder, and their results are not
+part of this record.

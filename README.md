@@ -16,26 +16,29 @@ shows R5's routed layout on the former outline.
 ## Targets and results
 
 The last run through sign-off is R5 (flow of commit `840b7cd`, on the former
-47% outline), so the sign-off figures below are R5's. Since then the outline
-has moved to the locked 50% and the clock tree and global-route stages have
-changed. The flow as it now stands (commit `d77291a`) was run through global
-route as R9, whose figures are given where they replace R5's (global-route
-parasitics, the flow's timing with `scan_en` and `test_mode` held low as in
-the func mode). Records: `runs/README.rst`, `runs/route_passes.rst` (R5),
-`runs/outline_50.rst` (P11), `runs/scan_by_leaf.rst` and
-`runs/clock_gate_clones.rst` (C8, C9, R7 to R9).
+47% outline), so the sign-off figures below are R5's. On the locked 50%
+outline, run R9 (the flow of commit `d77291a`; the stage inputs are the same
+at `79973c1`) met timing at global route and was then routed in detail
+(`runs/route_passes.rst`); its final stage and sign-off have not run. The
+flow at this commit differs from R9 in the clock tree stage (moved clock
+gates on buffers of their own), which R10 judged at global route
+(`runs/clock_slew.rst`). Figures at global route use global-route
+parasitics with `scan_en` and `test_mode` held low, as in the func mode.
+Records: `runs/README.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | sign-off: -96.5 ps, 234 endpoints (R5); at global route, func mode: +4.7 ps (R9) | R5, R9 |
-| hold, every corner | slack >= 0 | sign-off: -122.2 ps at FF, 1,417 endpoints (R5); at global route, func mode at FF: 0.0 ps (R9) | R5, R9 |
-| registers on port paths | within 30 ps of the mean clock arrival | 55.6 ps at the slow corner at global route, `flow/check_clocks.tcl` (R9); sign-off: 174 ps against its 58.8 ps (R5) | R9, R5 |
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | sign-off: -96.5 ps, 234 endpoints (R5); at global route, func mode: +4.7 ps (R9), +2.5 ps (R10) | R5, R9, R10 |
+| hold, every corner | slack >= 0 | sign-off: -122.2 ps at FF, 1,417 endpoints (R5); at global route, func mode at FF: 0.0 ps (R9), -0.2 ps (R10) | R5, R9, R10 |
+| registers on port paths | within 30 ps of the mean clock arrival (sign-off: 58.8 ps) | at global route, slow corner, `flow/check_clocks.tcl`: 55.6 ps (R9), 52.3 ps (R10); sign-off: 174 ps (R5) | R9, R10, R5 |
+| clock slew at TT | at most 60 ps | at global route, `flow/clock_slew.tcl`: 166 clock pins over, worst 261 ps (R9); 7 over, worst 85 ps (R10); sign-off: 183 ps (R5) | R9, R10, R5 |
 | header lookup latency | at most 5 cycles | 4 cycles | bench `latency` |
 | 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles | bench `workload` |
 | SLVT share of cells | at most 35% | 9.7% of 42,335 placed cells | P11 |
 | outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 258.12 x 162.81 um (42,024 um2) | P11 |
 | starting utilization | 50% | 50.05% (20,132 um2 of cells and macros) | P11 |
 | cells and macros | about 50,000 and 13 | 51,649 at global route (41,276 after synthesis), 13 | R9 |
+| hold buffers | (project: as few as the skew allows) | 6,130 (R9), 5,539 (R10) | R9, R10 |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | R5 |
 | power | from the workload | 87.9 mW over the failover window (74.8 mW of it the memories' stated power) | R5 |
 | static IR drop | at most 3% per rail | VDD 2.39%, VSS 1.98% | R5 |
@@ -47,10 +50,9 @@ the func mode). Records: `runs/README.rst`, `runs/route_passes.rst` (R5),
 
 skua-apm is **not signed off**. The last whole sign-off run (S2 on R5)
 ended in `SIGNOFF OPEN` with 25 checks passing and slack, clocks and
-electrical open, each in `signoff/pending` with its figure. The design has
-since moved to the locked outline and a new clock tree stage, which have
-been judged at placement and global route only. This is a flat block, so
-flat timing across a hierarchy does not apply.
+electrical open, each in `signoff/pending` with its figure. No run on the
+locked outline has been through sign-off. This is a flat block, so flat
+timing across a hierarchy does not apply.
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
@@ -79,6 +81,9 @@ Closed:
 - Scan: 16 chains (15 of 457 to 458 flops on core_clk, one of 83 on
   cfg_clk), each scan port behind its own buffer; the scan shift
   simulation passes on the placed netlist in CI and on R5's final netlist.
+  The clock tree stage restitches the chains along the clock leaves
+  (`flow/skua_apm/scan_reorder.tcl`), which cut its hold buffers from
+  7,876 to 5,138 (C9, `runs/scan_by_leaf.rst`).
 - Detailed routing of R5 was clean after pass 8, and its routing, DRC, LVS
   and IR drop passed sign-off.
 - ECO revision, function: the aging rule is a patch in `eco/`, applied by
@@ -86,31 +91,37 @@ Closed:
   run), coverage and mutants pass in `signoff/skua_apm_eco.toml`.
 
 Open (each is listed in `signoff/pending` with its figure):
-- Sign-off of the new outline. R7 (placement P11, clock tree C8, flow of
-  `0fe8c8d`) met timing at global route within 2.2 ps (setup, func mode)
-  and 1.1 ps (hold), with no overflow. Its detailed route left 33,822
-  violations after pass 0 and 8,903 after pass 1 (R5: 31,277 and 7,512)
-  and was stopped there, so no run on the new outline has been routed to
-  its end or signed off (`runs/route_passes.rst`).
-- Clock skew. At global route R7's registers arrive over 131 ps at the slow
-  corner, and the receive capture registers on one leaf stand 58.1 ps
-  before the mean, against the project's 30 ps. Sign-off measured 174 ps
-  against its 58.8 ps on R5's older tree.
-- Hold buffers. The clock tree stage now restitches the scan chains along
-  the clock leaves (`flow/skua_apm/scan_reorder.tcl`), which cut its hold
-  buffers from 7,876 to 5,138 (C9), and the global-route stage repeats its
-  hold pass on its final routes. That run, R9 (flow of commit `d77291a`),
-  met setup (+4.7 ps, func mode) and hold (0.0 ps) at global route with
-  6,130 hold buffers and 51,649 cells, against R7's 8,194 and 53,705
-  (`runs/scan_by_leaf.rst`). R9 has not been routed in detail, and is the
-  flow's current state.
+- Sign-off of the new outline. R9 met setup (+4.7 ps, func mode) and hold
+  (0.0 ps) at global route, with no overflow, and its detailed route
+  (12 threads, beside the clock trials) left 35,029 violations after pass 0,
+  9,298 after pass 1, 8,364 after pass 2, 744 after pass 3, 191 after
+  pass 4, 89 after pass 5 and 64 after pass 6, and was in pass 7 (32 at
+  80%) when this commit was made, 5 h 26 min after it began
+  (`runs/route_passes.rst`). Its final stage and sign-off have not run.
+- Clock slew at TT. R9's clock gate balance piled moved gates onto branch
+  nets (28 gates and 16 buffers on one BUFx12), 166 clock pins over 60 ps at
+  global route. The clock tree stage now feeds the moved gates through
+  buffers of their own; R10 left 7 pins over, the worst 85 ps, on a leaf
+  whose buffer the tree builder placed 41 um from three of its registers
+  (`runs/clock_slew.rst`). R10 has not been routed.
+- Port registers from the mean clock arrival: 55.6 ps (R9) and 52.3 ps
+  (R10) at global route, against the project's 30 ps and sign-off's
+  58.8 ps; a receive entry leaf is early and a transmit template leaf late.
+  Three attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
+  `runs/clock_gate_clones.rst`), a balance of the port register leaves at
+  the clock tree stage (R11: 61.2 ps, since the global routes undo the
+  placement estimate's balance), and the same balance at global route
+  (R12: net means 58.4 to 13.3 ps, but the stage then stopped with
+  EST-0104). `flow/skua_apm/port_leaves.tcl` is not in the flow.
 - Post-route repair (`make repair`): bounded to 0.2% of the cells in
-  buffers and 800 rerouted nets; on R5 that left 558 nets to route, but the
-  detailed route still runs pin access on every cell and a first pass over
-  the whole block, and no run has finished it.
+  buffers and 800 rerouted nets; no run of it has finished. A detailed
+  route that stops at a pin without access point (DRT-1231) now routes that
+  cell's nets again and retries (`flow/skua_apm/post_route.tcl`); not yet
+  run.
 - ECO revision, layout: `make eco` (the patch placed and routed on the base
-  revision's routed database) and its sign-off have not run on a routed
-  base of the new outline.
+  revision's routed database) and its sign-off (`make signoff-eco`, part of
+  `make signoff`) have not run on a routed base of the new outline. On R5's
+  database (E1) it added 113 cells and moved none (`runs/eco_trial.rst`).
 - Hand-off views: `make handoff` writes LEF, Liberty (SS, TT, FF, one
   session each), SPEF and SDC for both revisions; it was tried on R5's
   database only. The south-edge pin order (`doc/south_pins.csv`) is written
@@ -121,12 +132,10 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in a clean clone of commit `e9cd57f` (at low priority beside other
-runs), and the same in a clone of `5294e5f`, whose placement equalled P11
-to the cell (42,335 cells, +4.4 ps). The commits after `e9cd57f` change
-records, documents and the ECO and post-route repair scripts, and add one
-file to the repair stage's inputs in `flow/stale_stages.sh`; CI's steps run
-none of those scripts.
+steps in a clean clone of commit `7d1ac81` (about 25 minutes at low
+priority beside R9's detailed route), and its placement equalled P11 to the
+cell (42,335 cells, +4.4 ps). The commits after `7d1ac81` change records,
+documents and `signoff/pending` only.
 
 ## Layout of the repository
 
@@ -173,7 +182,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make eco` | the ECO revision's layout on the base revision's routed database, into `build/skua_apm_eco` |
 | `make handoff` | the hand-off views of both revisions (LEF abstract, Liberty and SPEF at SS, TT and FF, SDC of each mode) beside their netlist, database and GDS, then the south-edge pin order |
 | `make pin-order` | `doc/south_pins.csv` from the final database |
-| `make signoff` | builds to GDS, runs `signoff run signoff/skua_apm.toml` whole, then the project's own checks: the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, and the clock check at both corners; `FINAL=repair` takes the post-route repair's result |
+| `make signoff` | both revisions: `make signoff-base` builds to GDS, runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners; `FINAL=repair` takes the post-route repair's result); `make signoff-eco` builds the ECO revision (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it |
 
 Each flow target up to global route, and `make repair`, first runs `flow/stale_stages.sh`, which
 hashes every stage's inputs and cleans the first stage whose inputs changed in content, with
