@@ -150,7 +150,7 @@ route-image: finish
 	  IMAGE_ROUTING=1 openroad -gui -no_init flow/skua_apm/image.tcl
 
 # post-route repair on the detailed route, as a flow variant of its own: extraction in a session of
-# its own, then a bounded repair, legalization and detailed routing of the changed nets alone
+# its own, the drivers of clock pins over the clock slew bound at TT (flow/clock_slew.tcl), then a bounded repair, legalization and detailed routing of the changed nets alone
 # (flow/skua_apm/repair_route.tcl), then the flow's fill, final report and GDS on the result
 REPAIR := build/flow/results/asap7/skua_apm/repair
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair
@@ -163,8 +163,12 @@ $(REPAIR)/6_final.gds: $(RESULTS)/5_2_route.odb
 	mkdir -p $(REPAIR)
 	TMPDIR=/tmp $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract \
 	  EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_repair_routed.spef
+	set -o pipefail; SLEW_ODB=$(RESULTS)/5_2_route.odb SLEW_SPEF=$(RESULTS)/5_4_repair_routed.spef \
+	  SLEW_DRIVERS=$(RESULTS)/5_4_repair_clock_drivers.txt openroad -exit -no_init -threads $(CORES) flow/clock_slew.tcl \
+	  | tee build/flow/logs/asap7/skua_apm/base/5_4_repair_clock_slew.log
 	TMPDIR=/tmp $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl \
 	  RUN_LOG_NAME_STEM=5_4_repair REPAIR_SPEF=$(CURDIR)/$(RESULTS)/5_4_repair_routed.spef \
+	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(RESULTS)/5_4_repair_clock_drivers.txt \
 	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(REPAIR)/5_1_grt.sdc
 	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -1,7 +1,8 @@
 # post-route repair on the detailed route
-# reads 5_2_route.odb with extracted parasitics at both corners, buffers the ports that meet a cell
-# other than a buffer, repairs slew, setup and hold within a bounded number of changes, legalizes
-# only the new and resized cells, routes again only the nets whose pins changed or moved, and writes
+# reads 5_2_route.odb with extracted parasitics at both corners, moves the clock drivers of pins over
+# the clock slew bound at TT, buffers the ports that meet a cell other than a buffer, repairs slew,
+# setup and hold within a bounded number of changes, legalizes only the new, resized and moved
+# cells, routes again only the nets whose pins changed or moved, and writes
 # REPAIR_ODB. the flow's fill and final steps then run on it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/setup.tcl
@@ -76,6 +77,71 @@ estimate_parasitics -placement
 read_corner_parasitics $::env(REPAIR_SPEF)
 report_post_route repair "routed, before repair"
 
+# clock drivers
+# REPAIR_CLOCK_DRIVERS lists the cells that drive clock pins over sign-off's clock slew bound at TT,
+# as flow/clock_slew.tcl finds them on the routed database. each moves to the centre of its sinks'
+# extent when that shortens its longest wire by 5 um or more; the legalization below places it. its
+# two nets keep their extracted parasitics until the final report extracts the block again, a few ps
+# at its sinks, within the margins of the setup and hold repair that follows.
+array set clock_moved {}
+if {[env_var_exists_and_non_empty REPAIR_CLOCK_DRIVERS]} {
+  set file [open $::env(REPAIR_CLOCK_DRIVERS)]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name pin_count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 913 "repair: no clock driver $name in the database"
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      utl::error FLW 914 "repair: clock driver $name drives no net"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set box [$inst getBBox]
+    set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set old_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set new_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set new_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set old_reach 0
+    set new_reach 0
+    foreach x $xs y $ys {
+      set old_reach [expr {max($old_reach, abs($x - $old_x) + abs($y - $old_y))}]
+      set new_reach [expr {max($new_reach, abs($x - $new_x) + abs($y - $new_y))}]
+    }
+    if {$old_reach - $new_reach < [ord::microns_to_dbu 5.0]} {
+      puts [format "repair: clock driver %s (%d pins over) kept, longest wire %.1f um, %.1f um from the centre" \
+        $name $pin_count [ord::dbu_to_microns $old_reach] [ord::dbu_to_microns $new_reach]]
+      continue
+    }
+    $inst setLocation [expr {$new_x - [$box getDX] / 2}] [expr {$new_y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+    set clock_moved($name) 1
+    puts [format "repair: clock driver %s (%d pins over) moved by %.1f, %.1f um, longest wire %.1f to %.1f um" \
+      $name $pin_count [ord::dbu_to_microns [expr {$new_x - $old_x}]] [ord::dbu_to_microns [expr {$new_y - $old_y}]] \
+      [ord::dbu_to_microns $old_reach] [ord::dbu_to_microns $new_reach]]
+  }
+}
+puts "repair: [array size clock_moved] clock drivers moved"
+
 # port buffers
 # scan chains are stitched after the flow's port buffers, so a chain end can meet its port directly.
 # every signal port whose net meets a cell other than a buffer gets one next to its pin.
@@ -126,11 +192,12 @@ repair_design -verbose
 repair_bounded -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
 repair_bounded -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_iterations 800 -verbose
 
-# legalize only new and resized cells: the others are locked meanwhile
+# legalize only new, resized and moved cells: the others are locked meanwhile
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists old_cell($name)] || [lindex $old_cell($name) 0] ne [$inst getMaster]} {
+  if {![info exists old_cell($name)] || [lindex $old_cell($name) 0] ne [$inst getMaster] \
+        || [info exists clock_moved($name)]} {
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
