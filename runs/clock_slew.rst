@@ -184,3 +184,55 @@ A first form, which mixed database edits with ``insert_buffer``, stopped
 the same way before its first pass. R12 has no database, and the step is
 not in the flow. The net means above are those of whole clock nets; the
 registers' own spread within a net comes on top of them.
+
+EST-0104: the cause
+-------------------
+
+A probe on R10's global-route database (SS libraries, the stage's own
+constraints, propagated clocks) repeated the stop with one change: a
+BUFx4 delay buffer made by database edits in front of
+``clkbuf_leaf_8_core_clk_regs``, between ``global_route
+-start_incremental`` and ``-end_incremental``, then ``estimate_parasitics
+-global_routing`` and ``repair_design``::
+
+  worst slack max 1.26
+  driver clkbuf_leaf_8_core_clk_regs input net clkfeed_net_3
+  worst slack max 2.54
+  [ERROR EST-0104] inconsistent parasitics state
+
+The same buffer made by ``insert_buffer -load_pins`` inside the
+incremental route ended the session on signal 8. OpenROAD's public
+estimator source explains the stop: ``estimate_parasitics`` registers the
+estimator's database callbacks, which list every net that a connection
+edit touches as invalid; a later ``estimate_parasitics`` estimates every
+net again but keeps that list, and the next repair refuses to start while
+it is not empty. A balance at global route therefore needs its connection
+edits in a session of its own, or made by commands that keep the list
+themselves; neither form has been run.
+
+Cell moves are not on that list in the installed OpenROAD: the same probe
+with the four clock drivers that ``flow/clock_slew.tcl`` names on R10
+moved by ``setLocation`` (the post-route repair's step), before or after
+``estimate_parasitics -placement``, ran ``repair_design`` to its end.
+
+Post-route repair: clock drivers moved
+--------------------------------------
+
+``make repair`` now measures the routed database's clock pins at TT
+(``flow/clock_slew.tcl`` with ``SLEW_DRIVERS``, on the repair's own
+extraction) and moves each cell that drives a pin over 60 ps to the centre
+of its sinks' extent, when that shortens its longest wire by 5 um or more
+(``flow/skua_apm/repair_route.tcl``). The moved cells are legalized with
+the repair's new cells, and their nets are routed again with the other
+changed nets. On R10's global-route database (global-route estimates, not
+the routed database) the measurement named four drivers and the step
+moved all four::
+
+  repair: clock driver clkbuf_1_0__f_clkgate_clone_net_232 (3 pins over) moved by -19.6, 5.9 um, longest wire 52.2 to 26.7 um
+  repair: clock driver clkbuf_leaf_61_core_clk (1 pins over) moved by -18.7, 1.9 um, longest wire 48.4 to 28.9 um
+  repair: clock driver clkbuf_1_0__f_clkgate_clone_net_258 (1 pins over) moved by -17.4, 4.9 um, longest wire 44.3 to 28.5 um
+  repair: clock driver clkbuf_1_0__f_clkgate_clone_net_270 (2 pins over) moved by -0.5, 31.5 um, longest wire 57.8 to 25.8 um
+  repair: 4 clock drivers moved
+
+The slew after the move has not been measured: that needs the repair's
+detailed route, which has not run on a routed database of this outline.
