@@ -137,7 +137,7 @@ grt:
 
 # detailed route, the longest stage, runs on more threads than the others, pinned here since its
 # result depends on the thread count
-ROUTE_CORES := 12
+ROUTE_CORES := 14
 route: grt
 	TMPDIR=/tmp $(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
