@@ -6,6 +6,8 @@ export REPAIR_HOLD_MARGIN = 10
 
 # buffers that setup and hold repair may each add, in percent of the cells, and the nets that may
 # lose their wires. the detailed route routes those nets and keeps every other wire. a larger change
-# belongs in the stages before the route.
-export REPAIR_BUFFER_PERCENT = 0.2
-export REPAIR_MAX_NETS = 800
+# belongs in the stages before the route. on R13's routed database the repair met setup with 96
+# resized cells and 3 buffers, but its 699 hold endpoints took the 0.2% of buffers first allowed,
+# and with 0.5% the changed cells touched 1,736 nets.
+export REPAIR_BUFFER_PERCENT = 0.5
+export REPAIR_MAX_NETS = 2000
