@@ -289,7 +289,9 @@ The inputs of a port are the first 12 pins of its segment, apart from
 ``txN_req_ready``, and its 128 template bits take the east 54 um of it.
 ``doc/south_pins.csv`` lists every south pin with its direction, layer,
 position, order, clock and budget, as read from the base revision's routed
-database and the functional constraints. The file and the LEF are the
+database and the functional constraints (``make pin-order``; the committed
+file comes from run R13's final database, flow of commit ``e2f0608``, and
+its 604 pins stand 0.384 to 0.432 um apart, 151 in each port's segment). The file and the LEF are the
 reference for the south neighbour's pin placement.
 
 

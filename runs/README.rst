@@ -341,7 +341,7 @@ design. Area is standard-cell area without macros (14,141 um2).
      - -2,098.6 (global route)
      - 0.0 (global route)
      - 0
-     - 64 after pass 6, pass 7 running
+     - 64 after pass 6; ended in pass 7 with the session, no database
      - 7,262
    * - C10
      - P11, flow of commit d77291a
@@ -361,7 +361,7 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 0 (global route)
      - -0.2 (func mode)
      - 0
-     - not routed
+     - 7,959 after pass 2; ended in pass 3 with the session, no database
      - 7,315
    * - R11
      - C11 (C10 with the port register leaves balanced at the clock tree stage)
@@ -374,6 +374,26 @@ design. Area is standard-cell area without macros (14,141 um2).
      - not routed
      - 7,264
 
+   * - C13
+     - P11 (R13's placement), flow of commit e2f0608 with far clock drivers moved at the tree stage
+     - global route
+     - 51,912
+     - -113.0 (func mode)
+     - -1,546.1 (global route)
+     - +0.2 (global route)
+     - 0
+     - not routed
+     -
+   * - R13
+     - P11, flow of commit e2f0608 (R10's flow, detailed route on 14 threads), from an empty build folder
+     - sign-off
+     - 51,432 at global route
+     - -107.4 (sign-off; +2.5 at global route, func mode)
+     - -4,204 (sign-off)
+     - -11.5 (sign-off, FF)
+     - 0
+     - 0 after pass 8
+     - 7,315
 P7 and P10 are placements of CI's runs in a clean clone, which do not route
 globally, so they have no overflow figure. C1 and C2 are timed with placement
 parasitics after the stage's own repair, and R1 with global-route parasitics
@@ -388,6 +408,6 @@ Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
 ``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
 ``first_signoff.rst`` (R2's sign-off trial, R3), ``hold_cells.rst`` (C3, R4)
-``route_passes.rst`` (R5, its sign-off runs, R5e), ``clock_slew.rst`` (C10, R10, R11), ``clock_gate_clones.rst``
+``route_passes.rst`` (R5, its sign-off runs, R5e, R7, R9, R10, R13 and its sign-off, R14), ``clock_slew.rst`` (C10, R10, R11, C13), ``clock_gate_clones.rst``
 (C4 to C7, R6, R7), ``outline_50.rst`` (P11), ``scan_by_leaf.rst`` (C8, C9,
 R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database).

@@ -236,3 +236,52 @@ moved all four::
 
 The slew after the move has not been measured: that needs the repair's
 detailed route, which has not run on a routed database of this outline.
+
+C13: far drivers moved at the clock tree stage
+----------------------------------------------
+
+C13 tried the same move before routing: the clock tree stage
+(``clock.tcl``, ahead of the long leaf feeds) moved every buffer whose
+farthest register or gate clock pin lay 30 um or more away to the centre
+of its pins' extent, where that shortened the farthest wire by 5 um or
+more. It ran on R13's placement (the flow of commit ``e2f0608`` with only
+that step added, 2 threads at low priority beside R13's detailed route)
+through global route, and was measured like R10::
+
+  clock: 49 drivers moved to the centre of their clock pins
+  clock: 7 long leaf feeds buffered
+  [INFO RSZ-0032] Inserted 5378 hold buffers.
+  register clock pins  6943, over 60 ps: 5
+  gate     clock pins   424, over 60 ps: 1
+      126.2 ps  register u_walker.gen_lane[3].u_lane.offer_av[33]$_DFF_P_/CLK
+  core_clk port register farthest from the mean: u_regfile.g_qp_av[1].word[5]$_SDFF_PP0_, 61.3 ps, bound 30.0 ps
+  u_rx -> memory tpl                                                  46      -113.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - R10 (and R13)
+     - C13
+   * - Drivers moved at the tree stage
+     - 0
+     - 49
+   * - Clock pins over 60 ps at TT, worst
+     - 7, 85.0 ps
+     - 6, 126.2 ps
+   * - Port registers from the mean (slow)
+     - 52.3 ps
+     - 61.3 ps
+   * - Setup, func mode (SS)
+     - +2.5 ps
+     - -113.0 ps (receive unit into the template memories, 46 endpoints)
+   * - Hold buffers at the tree stage
+     - 5,348
+     - 5,378
+
+The move made every figure worse. A moved buffer's arrival changes after
+the tree builder has balanced its level, which is the likely cause of the
+port spread and of the receive-to-template setup loss; the paths and the
+new slew pins were not traced further. The step is not in the flow; the
+post-route repair keeps its narrower form, the drivers that the routed
+database's own measurement names.

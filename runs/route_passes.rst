@@ -215,7 +215,145 @@ each) and CI::
 
 R9 carries 6,130 hold buffers against R5's 6,153 in a core 6% smaller,
 and its first three passes left more violations than R5's and took longer.
-Pass 7 was still running when this record was written (05:03 UTC, about
-5 h 26 min after the route began); the route, the final stage and the
-sign-off run go on in ``make signoff``'s folder, and their results are not
-part of this record.
+Pass 7 was still running when this record was written, about 5 h 26 min
+after the route began. The run ended with the machine's session in pass 7
+and left no routed database, so R9 has no final stage and no sign-off.
+
+R10 on the 50% outline
+----------------------
+
+R10 (the clock tree stage of commit ``d77291a`` with the moved clock gates
+on buffers of their own, ``clock_slew.rst``) went from its global route into
+``make signoff`` on 12 threads, beside CI and global-route trials for part
+of the time. The figures below were read off its log while it ran; the log
+and the database were lost with the machine when its session ended in
+pass 3, so R10 has no routed database either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - R10, violations after, minutes
+   * - 0
+     - 33,496, 57
+   * - 1
+     - 9,268, 106
+   * - 2
+     - 7,959, 69
+   * - 3
+     - running when the session ended
+
+Peak memory was 29.4 GB. Three runs on the 50% outline (R7, R9, R10) have
+now spent 57 to 106 minutes on each of their first passes with other runs
+beside them, against R5's 32 to 52 minutes alone on the former outline, and
+none reached its final stage within a session.
+
+R13 on the 50% outline, from an empty build folder
+--------------------------------------------------
+
+R13 is ``make signoff-base`` at commit ``e2f0608`` (the flow of R10, with
+the detailed route on 14 threads) on a new machine, from an empty build
+folder. CI ran beside its first 26 minutes and the clock tree trial C13
+(2 threads, low priority, ``clock_slew.rst``) beside its global route and
+the first hour of its detailed route. It repeated R10 to the cell: 5,348
+hold buffers at the clock tree stage, 51,432 cells and -0.2 ps of hold at
+global route, and the same violation counts after passes 0 to 2 on 14
+threads as R10 had on 12.
+
+Stage times::
+
+    synthesis to detailed placement    11 min
+    clock tree                          9 min
+    global route                       23 min
+    detailed route                   2 h  4 min   (14 threads, 30.8 GB at its peak)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - R13, violations after, minutes
+   * - 0
+     - 33,496, 16.8
+   * - 1
+     - 9,268, 29.3
+   * - 2
+     - 7,959, 25.6
+   * - 3
+     - 729, 15.5
+   * - 4
+     - 73, 6.2
+   * - 5
+     - 18, 5.1
+   * - 6
+     - 14, 2.3
+   * - 7
+     - 14, 2.0
+   * - 8
+     - 0, 18.8
+
+The route ended clean after pass 8 with 858,464 um of wire (M2 110,235,
+M3 197,546, M4 135,118, M5 139,066, M6 191,742, M7 84,755) and 756,276
+vias. Alone on the machine its passes took a third to a half of R7's, R9's
+and R10's, which shared their cores with other runs: the earlier routes
+were slow for want of cores, not for the design.
+
+
+Sign-off of R13
+---------------
+
+``make signoff-base`` then made the fill, the final report and the GDS,
+ran ``signoff run signoff/skua_apm.toml --record`` whole on the hand-off
+files (about 10 minutes; it wrote ``runs/signoff.csv``) and the project's
+own checks::
+
+  SIGNOFF OPEN skua_apm (not signed off): 25 passed; open: slack, clocks,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  fail setup/func/SS: -0.10738 ns (at least 0), u_walker.gen_lane[3].u_lane.qpn[8]$_DFFE_PP_/QN
+       to u_xbar.gen_bank[3].tpl_register[112]$_DFF_P_/D; 188 of 22967 endpoints miss, by 4.204 ns in all
+  fail hold/func/FF: -0.011535 ns (at least 0), u_xbar.gen_bank[3].av_register[26]$_DFF_P_/QN
+       to u_regfile.g_qp_av[0].word[26]$_SDFF_PP0_/D; 192 of 22965 endpoints miss, by 0.7372 ns in all
+  fail hold/func/SS: -0.000284 ns, scan_in[11] to u_regfile.u_event_queue.g_entry[5].word[3]$_DFF_P_/SI; 2 endpoints
+  fail slew/func/SS: 134 pins over; worst _52244_/B 0.6148 ns (at most 0.32),
+       u_tx0.rsp_template[48]$_SDFF_PN0_/SE 0.4984 ns (at most 0.32)
+  fail port_skew/func/SS/core_clk: 0.077849 ns (at most 0.0588), u_regfile.g_qp_av[2].word[15]$_SDFF_PP0_/CLK
+       at 0.482, mean 0.4042; 259 of 6857 port registers over
+  fail slew/func/TT: 85.112 ps (at most 60), u_walker.gen_lane[3].u_lane.offer_av[107]$_DFF_P_/CLK; 5 of 6943 pins over
+
+Routing, DRC, LVS, IR drop (VDD 2.32%, VSS 1.95%), gate simulation,
+equivalence, power (89.5 mW over the failover window) and the rest passed.
+The project's own checks: the floorplan and scan check passed (53.8%
+utilization, SLVT 8.5% of 51,310 cells), the scan shift simulation passed
+on all 16 chains of the final netlist (1,912 cycles), the four-state reset
+check passed, and the clock check failed at both corners (port registers
+56.6 ps from the mean at slow and 53.5 ps at fast, against 30 ps).
+
+Setup: the estimate at global route against the extraction
+----------------------------------------------------------
+
+R13's global route showed +2.5 ps of setup in func mode, sign-off -107.4 ps.
+The same worst path, timed by the flow's own libraries on the global-route
+database with the global-route estimate and on the final database with
+sign-off's SS extraction, splits the loss::
+
+  path: u_walker.gen_lane[3].u_lane.qpn[8] -> u_xbar.gen_bank[3].tpl_register[112]
+                          launch clock  capture clock  data path  slack
+  global-route estimate      479.3 ps      425.8 ps    1,046 ps   +9.8 ps
+  sign-off extraction        447.2 ps      386.7 ps    1,155 ps   -107.4 ps
+
+The clocks' skew on the path is about the same (53.5 and 60.5 ps); the data
+path is 108 ps slower, stage by stage, in the larger loads of the
+extraction (the OR4 that drives the compare result into the bank sees
+12.8 fF estimated and 21.5 fF extracted). Over every net of 0.5 fF or more
+(22,208 nets), the extraction has 8.8% more capacitance in all than the
+estimate, with medians of 1.09 to 1.15 for the nets of 2 fF and more, and
+7% less resistance. The kit's per-layer values (``setRC.tcl``) came from
+other designs; on this block they leave the repair at the clock tree and
+global-route stages short of what sign-off sees. The same estimate with the
+signal capacitances scaled by 1.12 gives -39.5 ps on this path and -55.4 ps
+in all: the scale explains about half of the loss. The rest was not
+traced; the detailed routes' length against the global routes and the
+coupling capacitance that the extraction counts are the candidates. This
+was measured with ``flow/endpoint_classes.tcl``'s way of reading the
+libraries and a script of one ``report_checks`` (not committed); R14
+(below) is the global-route stage with the scaled capacitances.
