@@ -37,14 +37,14 @@ if {$spef_file ne ""} {
   set parasitics "extracted, $spef_file"
 } elseif {[info exists ::env(CHECK_GLOBAL_ROUTE)] && $::env(CHECK_GLOBAL_ROUTE)} {
   # a database after global route, read with the routes' parasitics
-  source $platform_dir/setRC.tcl
+  source [file join [file dirname [info script]] skua_apm rc.tcl]
   if {![grt::have_routes]} {
     utl::error CHK 8 "CHECK_GLOBAL_ROUTE is set, but [file tail $odb_file] holds no global routes"
   }
   estimate_parasitics -global_routing
   set parasitics "global route estimate (estimate_parasitics -global_routing)"
 } else {
-  source $platform_dir/setRC.tcl
+  source [file join [file dirname [info script]] skua_apm rc.tcl]
   estimate_parasitics -placement
   set parasitics "placement estimate (estimate_parasitics -placement)"
 }

@@ -16,7 +16,7 @@ if {[info exists ::env(SLEW_SPEF)]} {
   read_spef $::env(SLEW_SPEF)
   set parasitics "extracted, $::env(SLEW_SPEF)"
 } else {
-  source $platform_dir/setRC.tcl
+  source [file join [file dirname [info script]] skua_apm rc.tcl]
   if {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "global route estimate"

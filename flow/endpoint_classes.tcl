@@ -25,7 +25,7 @@ read_db $::env(CLASS_ODB)
 if {[info exists ::env(CLASS_SPEF)]} {
   read_spef $::env(CLASS_SPEF)
 } else {
-  source $platform_dir/setRC.tcl
+  source [file join [file dirname [info script]] skua_apm rc.tcl]
   if {![grt::have_routes]} {
     utl::error CLS 2 "[file tail $::env(CLASS_ODB)] holds no global routes"
   }

@@ -394,6 +394,16 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 0
      - 0 after pass 8
      - 7,315
+   * - R14
+     - P11 (R13's placement), flow of R13 with the capacitance of ``flow/skua_apm/rc.tcl`` at the tree and global-route stages
+     - global route
+     - 52,164
+     - +1.6 (func mode, scaled estimate)
+     - -10.7 (global route)
+     - -2.6 (func mode)
+     - 0
+     - not routed
+     - 7,318 before the stage's repair
 P7 and P10 are placements of CI's runs in a clean clone, which do not route
 globally, so they have no overflow figure. C1 and C2 are timed with placement
 parasitics after the stage's own repair, and R1 with global-route parasitics

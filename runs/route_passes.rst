@@ -357,3 +357,54 @@ coupling capacitance that the extraction counts are the candidates. This
 was measured with ``flow/endpoint_classes.tcl``'s way of reading the
 libraries and a script of one ``report_checks`` (not committed); R14
 (below) is the global-route stage with the scaled capacitances.
+
+R14: the correlated capacitance at the clock tree and global-route stages
+-------------------------------------------------------------------------
+
+R14 is the flow of R13 with ``flow/skua_apm/rc.tcl`` sourced at the clock
+tree stage (``pre_clock.tcl``) and the global-route stage
+(``global_route.tcl``): the kit's layer values with every signal
+capacitance times 1.12. It ran from R13's placement through global route
+(4 threads, beside R13's post-route repair) and was measured by the
+scripts of ``flow/``, which now estimate with the same values::
+
+  clock tree stage:    [INFO RSZ-0032] Inserted 5458 hold buffers.   wns max -5.29
+  global-route stage:  [WARNING RSZ-0062] Unable to repair all setup violations.
+                       [INFO RSZ-0032] Inserted 374 hold buffers.
+                       [INFO RSZ-0032] Inserted 5 hold buffers.
+                       tns max -10.70  wns max -8.65  worst slack min 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - R13 (kit's capacitance)
+     - R14 (capacitance times 1.12)
+   * - Cells
+     - 51,432
+     - 52,164
+   * - Hold buffers, tree stage and global route
+     - 5,348 and 191
+     - 5,458 and 379
+   * - Setup, func mode (SS), own estimate
+     - +2.5 ps
+     - +1.6 ps
+   * - Setup on R13's database with the scaled estimate
+     - -55.4 ps
+     -
+   * - Hold, func mode (FF)
+     - -0.2 ps
+     - -2.6 ps (receive port into the receive unit)
+   * - Port registers from the mean (slow)
+     - 52.3 ps
+     - 59.6 ps
+   * - Clock pins over 60 ps at TT, worst
+     - 7, 85.0 ps
+     - 19, 170.9 ps (lane 3's offer registers)
+
+With the larger capacitance the stages repaired what R13's estimate had
+hidden: R14 reaches global route at +1.6 ps by a measure that put R13's
+database at -55.4 ps. Its clock tree came out worse on slew at lane 3's
+offer registers, the pins that are worst in R13's sign-off as well (85.1 ps
+there); the clock leaves of that lane are the next fix. R14 has not been
+routed, so how close its sign-off comes to +1.6 ps is not known.

@@ -17,6 +17,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $::memory_clock_pins] memory clock pins held off the tree"
 
+# wire parasitics correlated to the extraction, for this stage and its timing repair
+source $::env(BLOCK_DIR)/rc.tcl
+
 # clock wires on the upper layers
 # the platform estimates clock wires at the average of every layer, nearly three times the
 # resistance of M5, where the router puts the trunks

@@ -7,135 +7,134 @@ answers a header lookup for each of four transmit ports, checks the path of
 every received packet, and moves every queue pair bound to a failed port onto
 its alternate path. It is one flat ASAP7 block, clocked at 850 MHz.
 
-![cells and macros of run R9 at global route](runs/placed_r9.png)
+![routed layout of run R13](runs/routed_r13.png)
 
-The picture shows run R9's database after global route, cells and macros
-only (`flow/skua_apm/image.tcl`, scaled to 800 pixels); `runs/routed_r5.png`
-shows R5's routed layout on the former outline.
+The picture shows run R13's final database with its wires
+(`make route-image`, scaled to 800 pixels): the macro row across the
+middle of the core, the west strip and the GID memory on the east edge.
 
 ## Targets and results
 
-The last run through sign-off is R5 (flow of commit `840b7cd`, on the former
-47% outline), so the sign-off figures below are R5's. On the locked 50%
-outline, run R9 (the flow of commit `d77291a`; the stage inputs are the same
-at `79973c1`) met timing at global route and was then routed in detail
-(`runs/route_passes.rst`); its final stage and sign-off have not run. The
-flow at this commit differs from R9 in the clock tree stage (moved clock
-gates on buffers of their own), which R10 judged at global route
-(`runs/clock_slew.rst`). Figures at global route use global-route
-parasitics with `scan_en` and `test_mode` held low, as in the func mode.
-Records: `runs/README.rst`.
+The figures below come from run R13: `make signoff-base` at commit
+`e2f0608`, from an empty build folder, through the detailed route and
+`signoff run signoff/skua_apm.toml --record` (`runs/route_passes.rst`,
+`runs/signoff.csv`). The flow at this commit differs from R13's in the
+post-route repair's bounds and in the wire capacitance of the clock tree
+and global-route stages (R14, taken to global route only). Records of
+every run: `runs/README.rst`.
 
-| target | limit | result | run |
-|---|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | sign-off: -96.5 ps, 234 endpoints (R5); at global route, func mode: +4.7 ps (R9), +2.5 ps (R10) | R5, R9, R10 |
-| hold, every corner | slack >= 0 | sign-off: -122.2 ps at FF, 1,417 endpoints (R5); at global route, func mode at FF: 0.0 ps (R9), -0.2 ps (R10) | R5, R9, R10 |
-| registers on port paths | within 30 ps of the mean clock arrival (sign-off: 58.8 ps) | at global route, slow corner, `flow/check_clocks.tcl`: 55.6 ps (R9), 52.3 ps (R10); sign-off: 174 ps (R5) | R9, R10, R5 |
-| clock slew at TT | at most 60 ps | at global route, `flow/clock_slew.tcl`: 166 clock pins over, worst 261 ps (R9); 7 over, worst 85 ps (R10); sign-off: 183 ps (R5) | R9, R10, R5 |
-| header lookup latency | at most 5 cycles | 4 cycles | bench `latency` |
-| 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles | bench `workload` |
-| SLVT share of cells | at most 35% | 9.7% of 42,335 placed cells | P11 |
-| outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 258.12 x 162.81 um (42,024 um2) | P11 |
-| starting utilization | 50% | 50.05% (20,132 um2 of cells and macros) | P11 |
-| cells and macros | about 50,000 and 13 | 51,649 at global route (41,276 after synthesis), 13 | R9 |
-| hold buffers | (project: as few as the skew allows) | 6,130 (R9), 5,539 (R10) | R9, R10 |
-| signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | R5 |
-| power | from the workload | 87.9 mW over the failover window (74.8 mW of it the memories' stated power) | R5 |
-| static IR drop | at most 3% per rail | VDD 2.39%, VSS 1.98% | R5 |
-| DRC and LVS | clean | sign-off's DRC (no marker beyond the rules stock blocks break) and LVS pass | R5 |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | bench |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught | bench |
+| target | limit | result (R13, sign-off unless noted) |
+|---|---|---|
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | -107.4 ps, 188 endpoints, 4.20 ns in all (+2.5 ps at global route, func mode) |
+| hold, every corner | slack >= 0 | -11.5 ps at FF (192 endpoints), -0.3 ps at SS (2 endpoints) |
+| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 77.8 ps at SS (259 of 6,857), 69.7 at TT, 65.0 at FF; `flow/check_clocks.tcl`: 56.6 ps slow, 53.5 ps fast |
+| clock slew at TT | at most 60 ps | 85.1 ps, 5 of 6,943 register clock pins over |
+| signal slew | at most 320 ps | 134 pins over at SS, worst 615 ps |
+| header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) |
+| 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles (bench `workload`) |
+| SLVT share of cells | at most 35% | 8.5% of 51,310 cells |
+| outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 |
+| starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 53.8% after routing |
+| cells and macros | about 50,000 and 13 | 51,432 at global route (41,276 after synthesis), 13 |
+| hold buffers | (project: as few as the skew allows) | 5,348 at the clock tree stage, 191 more at global route |
+| signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid |
+| detailed route | no violation | 0 after pass 8 (2 h 4 min, 14 threads) |
+| power | from the workload | 89.5 mW over the failover window |
+| static IR drop | at most 3% per rail | VDD 2.32%, VSS 1.95% |
+| DRC and LVS | clean | pass (no marker beyond the 17 rules that stock blocks break too) |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) |
 
 ## Status
 
-skua-apm is **not signed off**. The last whole sign-off run (S2 on R5)
-ended in `SIGNOFF OPEN` with 25 checks passing and slack, clocks and
-electrical open, each in `signoff/pending` with its figure. No run on the
-locked outline has been through sign-off. This is a flat block, so flat
-timing across a hierarchy does not apply.
+skua-apm is **not signed off**. The last whole sign-off run, R13's on the
+locked 50% outline, ended in `SIGNOFF OPEN` with 25 checks passing and
+slack, clocks and electrical open, each in `signoff/pending` with its
+figure. This is a flat block, so flat timing across a hierarchy does not
+apply.
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
   `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`; no RTL
   change since.
-- The self-checking testbench: eleven runs pass on the RTL, on the
-  synthesized netlist and on R5's final netlist. The walks run now also
-  covers review finding R3-3 (three ports falling late in a walk): the walk
-  ends within 660 + N cycles of the last join, measured 647
-  (`doc/specification.rst`, Failover).
+- The self-checking testbench: eleven runs pass on the RTL and on the
+  synthesized netlist, and sign-off's gate simulation passed on R13's final
+  netlist. The walks run also covers review finding R3-3 (three ports
+  falling late in a walk): the walk ends within 660 + N cycles of the last
+  join, measured 647 (`doc/specification.rst`, Failover).
 - Coverage 99.6% of lines and 99.4% of branches, with no exclusion; every
-  drawn mutant is caught. Sign-off's equiv and rtl checks pass on R5.
+  drawn mutant is caught. Sign-off's equiv and rtl checks pass on R13.
 - The Murphi models of the APM protocol and the lane pipeline (`make model`).
-- The four-state reset check (`make reset-x`, also in CI).
+- The four-state reset check (`make reset-x`, also in CI), passed on R13.
 - Outline: the core follows from 50% starting utilization and a 1.6:1
   aspect (253.80 x 158.49 um, die 42,024 um2 against the 42,100 um2 goal).
-  The macro row keeps 16 um channels, which the routed R5 showed to be
-  needed by the channels' own cells and M3 (`flow/channel_demand.py`), and
-  gets its width back from 1 um gaps and a 20.3 um west strip
-  (`runs/outline_50.rst`). Its placement P11 met setup with ideal clocks
-  (+4.4 ps), and `flow/check_floorplan.py` holds the aspect to 1.5 to 1.7
-  and the starting utilization to 49.5% or more.
-  A review of the new outline worked its area, row, band, track, pin and
-  budget figures through and found three low faults, all fixed
+  The macro row keeps 16 um channels and gets its width back from 1 um gaps
+  and a 20.3 um west strip (`runs/outline_50.rst`);
+  `flow/check_floorplan.py` holds the aspect to 1.5 to 1.7 and the
+  starting utilization to 49.5% or more, and passed on R13's final
+  database. A review of the outline found three low faults, all fixed
   (`doc/design_review.rst`, O-1 to O-3).
 - Scan: 16 chains (15 of 457 to 458 flops on core_clk, one of 83 on
-  cfg_clk), each scan port behind its own buffer; the scan shift
-  simulation passes on the placed netlist in CI and on R5's final netlist.
-  The clock tree stage restitches the chains along the clock leaves
-  (`flow/skua_apm/scan_reorder.tcl`), which cut its hold buffers from
-  7,876 to 5,138 (C9, `runs/scan_by_leaf.rst`).
-- Detailed routing of R5 was clean after pass 8, and its routing, DRC, LVS
-  and IR drop passed sign-off.
+  cfg_clk), each scan port behind its own buffer, restitched along the
+  clock leaves at the clock tree stage (`runs/scan_by_leaf.rst`); the scan
+  shift simulation passes on the placed netlist in CI and on R13's final
+  netlist.
+- Physical sign-off on the 50% outline: R13's detailed route was clean
+  after pass 8, and routing, DRC, LVS and IR drop (VDD 2.32%, VSS 1.95%)
+  passed sign-off.
 - ECO revision, function: the aging rule is a patch in `eco/`, applied by
   `make eco-rtl` to a copy; on the patched RTL, bench (with the new aging
   run), coverage and mutants pass in `signoff/skua_apm_eco.toml`.
+- South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
+  from R13's final database (604 pins, 151 a port).
 
 Open (each is listed in `signoff/pending` with its figure):
-- Sign-off of the new outline. R9 met setup (+4.7 ps, func mode) and hold
-  (0.0 ps) at global route, with no overflow, and its detailed route
-  (12 threads, beside the clock trials) left 35,029 violations after pass 0,
-  9,298 after pass 1, 8,364 after pass 2, 744 after pass 3, 191 after
-  pass 4, 89 after pass 5 and 64 after pass 6, and was in pass 7 (32 at
-  80%) when this commit was made, 5 h 26 min after it began
-  (`runs/route_passes.rst`). Its final stage and sign-off have not run.
-- Clock slew at TT. R9's clock gate balance piled moved gates onto branch
-  nets (28 gates and 16 buffers on one BUFx12), 166 clock pins over 60 ps at
-  global route. The clock tree stage now feeds the moved gates through
-  buffers of their own; R10 left 7 pins over, the worst 85 ps, on a leaf
-  whose buffer the tree builder placed 41 um from three of its registers
-  (`runs/clock_slew.rst`). R10 has not been routed.
-- Port registers from the mean clock arrival: 55.6 ps (R9) and 52.3 ps
-  (R10) at global route, against the project's 30 ps and sign-off's
-  58.8 ps; a receive entry leaf is early and a transmit template leaf late.
-  Three attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
-  `runs/clock_gate_clones.rst`), a balance of the port register leaves at
-  the clock tree stage (R11: 61.2 ps, since the global routes undo the
-  placement estimate's balance), and the same balance at global route
-  (R12: net means 58.4 to 13.3 ps, but the stage then stopped with
-  EST-0104). `flow/skua_apm/port_leaves.tcl` is not in the flow.
-- Post-route repair (`make repair`): bounded to 0.2% of the cells in
-  buffers and 800 rerouted nets; no run of it has finished. A detailed
-  route that stops at a pin without access point (DRT-1231) now routes that
-  cell's nets again and retries (`flow/skua_apm/post_route.tcl`); not yet
-  run.
-- ECO revision, layout: `make eco` (the patch placed and routed on the base
-  revision's routed database) and its sign-off (`make signoff-eco`, part of
-  `make signoff`) have not run on a routed base of the new outline. On R5's
-  database (E1) it added 113 cells and moved none (`runs/eco_trial.rst`).
+- Setup: -107.4 ps at SS in R13's sign-off against +2.5 ps at its global
+  route. The kit's wire capacitance, which the clock tree and global-route
+  stages repair against, is 9 to 15% below this block's extraction on the
+  nets that matter, which explains about half of the loss on the worst path
+  (`runs/route_passes.rst`). The clock tree and global-route stages now
+  estimate with that capacitance (`flow/skua_apm/rc.tcl`, scale 1.12);
+  R14 took it to global route (+1.6 ps, func mode, no overflow) and has not
+  been routed. No run of the flow at this commit has been routed.
+- Hold: -11.5 ps at FF, 192 endpoints (R13).
+- Clock slew at TT: 85.1 ps at 5 register clock pins (R13), fed by leaf
+  buffers 45 to 52 um from their farthest register. Moving such buffers at
+  the clock tree stage made every figure worse (C13,
+  `runs/clock_slew.rst`); the post-route repair moves the drivers that the
+  routed database names.
+- Port registers from the mean clock arrival: 77.8 ps at SS in sign-off
+  (against 58.8 ps) and 56.6 ps in `flow/check_clocks.tcl` (against the
+  project's 30 ps). Three attempts: clone and leaf bounds with long-feed
+  buffers (R7 to R9, `runs/clock_gate_clones.rst`), a balance of the port
+  register leaves at the clock tree stage (R11: 61.2 ps, since the global
+  routes undo the placement estimate's balance), and the same balance at
+  global route (R12: stopped with EST-0104, whose cause is in
+  `runs/clock_slew.rst`). `flow/skua_apm/port_leaves.tcl` is not in the
+  flow.
+- Signal slew: 134 pins over 320 ps at SS (R13), many on the scan enable
+  of the transmit template registers.
+- Post-route repair (`make repair`), now bounded to 0.5% of the cells in
+  buffers and 2,000 nets: on R13's database it met setup (+11.2 ps with
+  96 resized cells and 3 buffers) and left hold at -3.7 ps before its
+  detailed route (R13r, `runs/route_passes.rst`).
+- ECO revision, layout: `make eco` and its sign-off (`make signoff-eco`,
+  part of `make signoff`) have not run on a routed base of the new
+  outline. On R5's database (E1) it added 113 cells and moved none
+  (`runs/eco_trial.rst`).
 - Hand-off views: `make handoff` writes LEF, Liberty (SS, TT, FF, one
   session each), SPEF and SDC for both revisions; it was tried on R5's
-  database only. The south-edge pin order (`doc/south_pins.csv`) is written
-  by `make pin-order` from the final database and is not yet generated
-  from the new outline.
+  database only.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in a clean clone of commit `7d1ac81` (about 25 minutes at low
-priority beside R9's detailed route), and its placement equalled P11 to the
-cell (42,335 cells, +4.4 ps). The commits after `7d1ac81` change records,
-documents and `signoff/pending` only.
+steps in a clean clone of commit `e2f0608` (about 26 minutes beside R13's
+first stages). The commits after `e2f0608` change the post-route repair's
+bounds, the clock tree and global-route stages' wire capacitance
+(`flow/skua_apm/rc.tcl`), records, documents and `signoff/pending`; CI has
+not run on them.
 
 ## Layout of the repository
 
@@ -175,7 +174,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift` | the scan shift simulation on the placed netlist |
 | `make cts`, `make grt`, `make route`, `make finish` | the flow through the clock tree, global route, detailed route (14 threads, until clean or after pass 10, `flow/skua_apm/route.mk`) and GDS |
-| `make repair` | post-route repair on the detailed route, as the flow variant `repair`: extraction, port buffers, slew, setup and hold repair within a bounded number of buffers and nets (`flow/skua_apm/repair.mk`), legalization of new cells only, detailed routing of the changed nets alone, then fill, final report and GDS |
+| `make repair` | post-route repair on the detailed route, as the flow variant `repair`: extraction, the drivers of clock pins over 60 ps at TT moved to their sinks, port buffers, slew, setup and hold repair within a bounded number of buffers and nets (`flow/skua_apm/repair.mk`), legalization of new cells only, detailed routing of the changed nets alone, then fill, final report and GDS |
 | `make route-image` | picture of the final database with its wires |
 | `make handoff-files` | copies the netlists, database and GDS that `signoff/skua_apm.toml` names into `build/skua_apm` |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's RTL and testbench: the patches in `eco/` applied to a copy in `build/eco`, and its bench |
