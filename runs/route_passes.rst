@@ -408,3 +408,48 @@ database at -55.4 ps. Its clock tree came out worse on slew at lane 3's
 offer registers, the pins that are worst in R13's sign-off as well (85.1 ps
 there); the clock leaves of that lane are the next fix. R14 has not been
 routed, so how close its sign-off comes to +1.6 ps is not known.
+
+Post-route repair on R13 (R13r)
+-------------------------------
+
+``make repair`` ran on a copy of R13's build folder (the flow of commit
+``943300d``: R13's with the new repair bounds). It extracted the routed
+database, measured the clock pins at TT, moved the four drivers that fed
+pins over 60 ps, and repaired slew, setup and hold against the extraction::
+
+  repair: routed, before repair
+  worst slack max -107.38
+  worst slack min -11.54
+  repair: clock driver clkbuf_leaf_61_core_clk (1 pins over) moved by -18.7, 1.9 um, longest wire 48.4 to 28.9 um
+  repair: clock driver clkbuf_1_0__f_clkgate_clone_net_232 (3 pins over) moved by -19.6, 5.9 um, longest wire 52.2 to 26.7 um
+  repair: clock driver clkbuf_1_0__f_clkgate_clone_net_258 (1 pins over) moved by -17.4, 4.9 um, longest wire 44.3 to 28.5 um
+  repair: clock driver clkbuf_1_0__f_clkgate_clone_net_178 (1 pins over) moved by -17.9, -2.2 um, longest wire 45.6 to 25.5 um
+  [INFO RSZ-0038] Inserted 27 buffers in 51 nets.
+      final |       0 |      96 |        3 |      0 |     1 |    +0.0% |   11.196 |   -16229.1 |        0.0 |      0 | u_regfile.bus_rdata\[29\]$_SDFF_PP0_/D
+  [INFO RSZ-0051] Resized 96 instances: 11 up, 0 up match, 0 down, 85 VT
+  [INFO RSZ-0046] Found 699 endpoints with hold violations.
+      final |       0 |       0 |            0 |    +0.4% |  -3.744 |  -4.146 | u_tx3.skid_qpn[9]$_DFF_P_/D
+  repair: 871 cells new, moved or with other pin shapes, 6 of them moved
+  repair: 1736 nets to route again
+
+Setup repair met the extraction's setup with resized cells alone, most of
+them swapped to a faster threshold voltage. Hold repair left -3.7 ps at a
+transmit port's skid register. Two earlier tries on the same database
+stopped at the bounds then in ``repair.mk``: 0.2% of the cells in buffers
+(hold repair ran out of buffers with 699 endpoints to fix, 969 nets touched)
+and, with 0.5%, 800 and then 1,500 nets (1,736 touched); the bounds are now
+0.5% and 2,000 nets.
+
+The detailed route of the 1,736 nets worked through every region of the
+die in each pass, as a full route does, with every other wire in place::
+
+  [INFO DRT-0199]   Number of violations = 11836.    (pass 0, 20.8 min)
+  [INFO DRT-0199]   Number of violations = 3626.     (pass 1, 19.2 min)
+  [ERROR DRT-1231] Pin u_walker.gen_lane\[2\].u_lane.offer_tpl\[78\]$_SDFF_PN0_/SI does not have access point
+  repair: no access point at u_walker.gen_lane\[2\].u_lane.offer_tpl\[78\]$_SDFF_PN0_/SI, the wires of 5 nets on its cell are routed again
+  [INFO DRT-0199]   Number of violations = 15314.    (pass 0 of the second attempt, 19.9 min)
+
+In pass 2 the router stopped at a lane register's scan input that it found
+no access point for. The script's retry freed that
+cell's five nets and started the route again from pass 0, which costs the
+passes already done.

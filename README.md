@@ -122,9 +122,12 @@ Open (each is listed in `signoff/pending` with its figure):
   part of `make signoff`) have not run on a routed base of the new
   outline. On R5's database (E1) it added 113 cells and moved none
   (`runs/eco_trial.rst`).
-- Hand-off views: `make handoff` writes LEF, Liberty (SS, TT, FF, one
-  session each), SPEF and SDC for both revisions; it was tried on R5's
-  database only.
+- Hand-off views: `make views` wrote the base revision's LEF abstract,
+  Liberty (SS, TT, FF, one session each; clock to `tx0_req_ready` 593, 448
+  and 363 ps at the smallest load), SPEF of each corner and the SDC of both
+  modes from R13's final database (in `build/skua_apm`, not committed);
+  `make handoff`, which adds the ECO revision's, has not run on this
+  outline.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
@@ -133,8 +136,10 @@ and the scan shift simulation on the placed netlist. It passed all six
 steps in a clean clone of commit `e2f0608` (about 26 minutes beside R13's
 first stages). The commits after `e2f0608` change the post-route repair's
 bounds, the clock tree and global-route stages' wire capacitance
-(`flow/skua_apm/rc.tcl`), records, documents and `signoff/pending`; CI has
-not run on them.
+(`flow/skua_apm/rc.tcl`), records, documents and `signoff/pending`. CI
+passed all six steps again in a clean clone of `3156473`, the commit that
+brought `rc.tcl` (about 30 minutes beside R13's post-route repair); the
+commits after it change records and documents only.
 
 ## Layout of the repository
 
