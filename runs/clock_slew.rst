@@ -285,3 +285,59 @@ port spread and of the receive-to-template setup loss; the paths and the
 new slew pins were not traced further. The step is not in the flow; the
 post-route repair keeps its narrower form, the drivers that the routed
 database's own measurement names.
+
+C15: clock gate clones within 40 um
+-----------------------------------
+
+In R13's sign-off and in R14 at global route, the worst clock pins at TT
+were lane 3's offer registers, on the leaf net of a clock gate clone: the
+tree builder's buffer behind clone 232 drove five registers up to 53 um
+away (R14: 171 ps at TT). C15 is R14's flow with the clones' span bound
+(width and height of a clone's register group together,
+``pre_clock.tcl``) lowered from 60 to 40 um, run from R13's placement
+through global route (4 threads, beside R13's post-route repair) and
+measured with the scaled capacitance of ``flow/skua_apm/rc.tcl``::
+
+  clock: 65 clock gates split into 536 more clones of at most 24 registers within 40 um
+  [INFO RSZ-0032] Inserted 2835 hold buffers.                  (clock tree stage, worst slack min 6.59)
+  [INFO RSZ-0038] Inserted 1023 buffers in 546 nets.           (global route, slew)
+  [INFO RSZ-0032] Inserted 591 hold buffers.
+  register clock pins  6943, over 60 ps: 0
+  gate     clock pins   601, over 60 ps: 0
+  core_clk port register farthest from the mean: u_tx3.rsp_template[65]$_SDFF_PN0_, 53.1 ps, bound 30.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, scaled capacitance
+     - R14 (60 um)
+     - C15 (40 um)
+   * - Clone gates
+     - 359
+     - 536
+   * - Hold buffers, tree stage and global route
+     - 5,458 and 379
+     - 2,835 and 600
+   * - Cells
+     - 52,164
+     - 54,456
+   * - Clock pins over 60 ps at TT, worst
+     - 19, 170.9 ps
+     - 0, 57.4 ps (a clone's clock pin)
+   * - Port registers from the mean (slow)
+     - 59.6 ps
+     - 53.1 ps
+   * - Setup, func mode (SS)
+     - +1.6 ps
+     - -19.9 ps (core reset synchronizer to a tx3 output), -3.9 ps lane to lane
+   * - Hold, func mode (FF)
+     - -2.6 ps
+     - -17.5 ps (a scan input port), -17.3 ps (receive port, 58 endpoints)
+
+The tighter clones cleared the clock slew at TT and halved the hold buffers
+of the tree stage, since registers on one clone now sit closer to one
+another in arrival. The global-route stage buffered 1,023 more nets for
+slew, so the block has 2,300 more cells, and it left input-port hold paths
+and a reset output 18 to 20 ps short; the cause of those was not traced.
+The 40 um bound is in the flow from the commit after C15; no run with it
+has been routed.

@@ -55,8 +55,11 @@ puts "clock: $gates clock gates sized up to [$gate_master getName]"
 # a group is also split while its box spans more than clone_span (width and height together): in
 # run R6, split by count alone, clones of 16 registers spanned up to 188 um, and the far registers
 # of their leaves saw up to 164 ps of clock slew at TT against the 60 ps limit (global route).
+# at 60 um the tree builder still put a buffer 53 um from some of a clone's registers, which gave
+# lane 3's offer registers 85 ps at TT in R13's sign-off and 171 ps in R14 at global route; at 40 um
+# no clock pin was over 60 ps and the tree stage needed 2,835 hold buffers instead of 5,458 (C15).
 set ::clone_group 24
-set ::clone_span [ord::microns_to_dbu 60.0]
+set ::clone_span [ord::microns_to_dbu 40.0]
 
 # groups of at most clone_group sinks within clone_span, by halving the longer side of their box
 # at the median

@@ -19,8 +19,9 @@ The figures below come from run R13: `make signoff-base` at commit
 `e2f0608`, from an empty build folder, through the detailed route and
 `signoff run signoff/skua_apm.toml --record` (`runs/route_passes.rst`,
 `runs/signoff.csv`). The flow at this commit differs from R13's in the
-post-route repair's bounds and in the wire capacitance of the clock tree
-and global-route stages (R14, taken to global route only). Records of
+post-route repair's bounds, in the wire capacitance of the clock tree and
+global-route stages (R14) and in the clock gate clones' span (C15); R14
+and C15 were taken to global route only. Records of
 every run: `runs/README.rst`.
 
 | target | limit | result (R13, sign-off unless noted) |
@@ -98,11 +99,13 @@ Open (each is listed in `signoff/pending` with its figure):
   R14 took it to global route (+1.6 ps, func mode, no overflow) and has not
   been routed. No run of the flow at this commit has been routed.
 - Hold: -11.5 ps at FF, 192 endpoints (R13).
-- Clock slew at TT: 85.1 ps at 5 register clock pins (R13), fed by leaf
-  buffers 45 to 52 um from their farthest register. Moving such buffers at
-  the clock tree stage made every figure worse (C13,
-  `runs/clock_slew.rst`); the post-route repair moves the drivers that the
-  routed database names.
+- Clock slew at TT: 85.1 ps at 5 register clock pins (R13), fed by a
+  clock gate clone's tree buffer 53 um from its farthest register. The
+  clones' span bound is now 40 um instead of 60: at global route (C15) no
+  clock pin is over 60 ps and the tree stage needs 2,835 hold buffers
+  instead of 5,458, but setup and hold there are 18 to 20 ps short on a
+  reset output and input-port paths (`runs/clock_slew.rst`). Moving far
+  drivers at the tree stage made every figure worse (C13).
 - Port registers from the mean clock arrival: 77.8 ps at SS in sign-off
   (against 58.8 ps) and 56.6 ps in `flow/check_clocks.tcl` (against the
   project's 30 ps). Three attempts: clone and leaf bounds with long-feed
@@ -139,7 +142,9 @@ bounds, the clock tree and global-route stages' wire capacitance
 (`flow/skua_apm/rc.tcl`), records, documents and `signoff/pending`. CI
 passed all six steps again in a clean clone of `3156473`, the commit that
 brought `rc.tcl` (about 30 minutes beside R13's post-route repair); the
-commits after it change records and documents only.
+commits after it change records, documents and the clones' span in
+`flow/skua_apm/pre_clock.tcl` (a clock tree stage input, after CI's
+placement), and CI has not run on them.
 
 ## Layout of the repository
 
