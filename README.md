@@ -119,8 +119,11 @@ Open (each is listed in `signoff/pending` with its figure):
   of the transmit template registers.
 - Post-route repair (`make repair`), now bounded to 0.5% of the cells in
   buffers and 2,000 nets: on R13's database it met setup (+11.2 ps with
-  96 resized cells and 3 buffers) and left hold at -3.7 ps before its
-  detailed route (R13r, `runs/route_passes.rst`).
+  96 resized cells and 3 buffers) and left hold at -3.7 ps, but its
+  detailed route of the 1,736 changed nets stopped at DRT-1231, started
+  again, and ended after pass 10 with 3,446 violations in 2 h 10 min
+  (R13r, `runs/route_passes.rst`). The repaired database was not signed
+  off.
 - ECO revision, layout: `make eco` and its sign-off (`make signoff-eco`,
   part of `make signoff`) have not run on a routed base of the new
   outline. On R5's database (E1) it added 113 cells and moved none
