@@ -171,6 +171,7 @@ $(REPAIR)/6_final.gds: $(RESULTS)/5_2_route.odb
 	TMPDIR=/tmp $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl \
 	  RUN_LOG_NAME_STEM=5_4_repair REPAIR_SPEF=$(CURDIR)/$(RESULTS)/5_4_repair_routed.spef \
 	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(RESULTS)/5_4_repair_clock_drivers.txt \
+	  REPAIR_DRC_REPORT=$(CURDIR)/build/flow/reports/asap7/skua_apm/base/5_route_drc.rpt \
 	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(REPAIR)/5_1_grt.sdc
 	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -164,3 +164,40 @@ and the legalization of the new cells stopped on its placement check
 (DPL-0033), since the 6 larger cells are held cells that may not move. The
 pass was reverted (``3dc4e41``). The ECO stage has not yet reached a routed
 database on the 50% outline.
+
+E5 to E8: repair of held cells by threshold voltage and size, in rounds
+-----------------------------------------------------------------------
+
+Four trials of ``flow/skua_apm/eco.tcl`` on R15's hand-off database, each
+stopped once it had counted the nets to route again, so that none of them
+has a routed database. The patch is the same 12 registers and 101 gates
+(113 cells). Setup is the flow's own timing at SS: R15's extracted
+parasitics for unchanged nets, placement estimates for the others.
+
+======  =====================================================  ==============
+trial   repair after the new cells are sized                    setup, ps
+======  =====================================================  ==============
+E5      threshold voltage pass; held cells that it sized         -131.1
+        take their old masters again (93 swaps, 4 reverted)
+E6      sized held cells kept and legalized like new cells      stopped
+        (fill out 6 um around them): one buffer of a grant
+        tree found no site (DPL-0036)
+E7      as E6, fill out 20 x 5 um around sized cells; the        -93.1
+        resizer's own figure was +0.6 ps
+E8      as E7, in up to three rounds, each starting from the     -54.1, -48.3
+        extraction and the new estimates after legalization
+======  =====================================================  ==============
+
+E8 ended with 152 held cells in another threshold voltage, 6 held cells
+sized (2 of them moved by the legalization), 113 cells added and 201 nets to
+route again: 115 of the 200 cells that the revision may add or move. Its
+-48.3 ps compares with R15's -38.8 ps before any repair of the base.
+
+The worst path of E5 and E7 runs from a lane's state or QPN register
+through the new gates of the walker request (about 160 ps in four gates) to
+the lane's write grant, whose buffer tree fans out to 128 write data selects
+of a template memory (one BUFx3 of that tree, at the end of a long wire,
+takes 172 to 185 ps), and through four hold buffers to ``wd_in``. The
+resizer estimates the nets that it changes from their placement and rates
+them better than the extraction does, which is why E7's single round
+stopped 94 ps short of its own figure.

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/post_route.tcl
 source $::env(BLOCK_DIR)/eco_netlist.tcl
+source $::env(BLOCK_DIR)/footprint.tcl
 load_design 5_0_eco_base.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_DIR)/final.tcl
@@ -22,7 +23,10 @@ foreach inst [$block getInsts] {
   set old_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# nets whose pins changed, or whose cells are new or moved
+# held cells that the repair gave a master of another footprint
+array set eco_reshaped {}
+
+# nets whose pins changed, or whose cells are new, moved or of another footprint
 proc changed_nets {} {
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
@@ -36,7 +40,8 @@ proc changed_nets {} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![info exists ::old_cell([$inst getName])] || [lindex $::old_cell([$inst getName]) 1] ne [$inst getLocation]} {
+      if {![info exists ::old_cell([$inst getName])] || [lindex $::old_cell([$inst getName]) 1] ne [$inst getLocation]
+          || [info exists ::eco_reshaped([$inst getName])]} {
         lappend changed $net
         break
       }
@@ -157,35 +162,46 @@ for {set round 0} {$round < 6} {incr round} {
 # fill in windows around the new cells is taken out so that they have sites to land on, and put back
 # after routing wherever they left it free
 set fill_masters $::env(FILL_CELLS)
-set window_x [ord::microns_to_dbu 6.0]
-set window_y [ord::microns_to_dbu 1.5]
-set windows {}
-foreach name [array names new_cell] {
-  lassign [$new_cell($name) getLocation] x y
-  lappend windows [list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]
-}
 set removed_fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $fill_masters} {
-    continue
+proc remove_fill {insts half_width half_height} {
+  set window_x [ord::microns_to_dbu $half_width]
+  set window_y [ord::microns_to_dbu $half_height]
+  set windows {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend windows [list [expr {$x - $window_x}] [expr {$y - $window_y}] [expr {$x + $window_x}] [expr {$y + $window_y}]]
   }
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-      odb::dbInst_destroy $inst
-      break
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::fill_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend ::removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        incr count
+        break
+      }
     }
   }
+  return $count
 }
+set new_insts {}
+foreach name [array names new_cell] {
+  lappend new_insts $new_cell($name)
+}
+remove_fill $new_insts 6.0 1.5
 puts "eco: [llength $removed_fill] fill cells taken out around the new cells"
 
-# legalize only new cells: the others are locked meanwhile
+# legalize only new cells and held cells of another footprint: the others are locked meanwhile
 proc eco_legalize {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[info exists ::old_cell([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[info exists ::old_cell([$inst getName])] && ![info exists ::eco_reshaped([$inst getName])]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } elseif {![info exists ::old_cell([$inst getName])]} {
@@ -278,6 +294,61 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -ski
   -skip_buffer_removal -skip_last_gasp -verbose
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+# then threshold voltage swaps on any cell of the data paths: a swap keeps the cell's place and
+# footprint, and so its wires, and spends nothing of the budget of added and moved cells. on R13's
+# database (E2) sizing the new cells alone left setup at -201.9 ps, 95 ps below the base. a sizing
+# pass on every cell follows, without buffers: the write grants' buffer trees into the memories'
+# write data carry the new gates' delay (E5 on R15: -131.1 ps after the swaps, 172 ps in one
+# buffer of that tree). a held cell of another footprint is legalized like a new cell and routed
+# again, and counts as moved if it moves; those beyond the cell budget take their old masters again.
+# the resizer estimates the nets that it touches from their placement, and legalization moves
+# cells: the repair therefore runs in rounds, each from the extraction of the unchanged nets and the
+# estimates of the changed ones (E7 on R15: +0.6 ps by the resizer's figures, -93.1 ps after).
+set reshaped_insts {}
+set reverted 0
+set budget [expr {$::env(ECO_MAX_CELLS) - [array size new_cell]}]
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -skip_last_gasp -verbose
+  set swapped 0
+  set sized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists old_cell($name)] || [info exists eco_reshaped($name)]} {
+      continue
+    }
+    set old_master [$db findMaster [lindex $old_cell($name) 0]]
+    set master [$inst getMaster]
+    if {$master eq $old_master} {
+      continue
+    }
+    if {[master_footprint $master] eq [master_footprint $old_master]} {
+      incr swapped
+      continue
+    }
+    if {[llength $reshaped_insts] < $budget} {
+      set eco_reshaped($name) 1
+      lappend reshaped_insts $inst
+      lappend sized $inst
+      continue
+    }
+    if {![replace_cell [sta::find_instance $name] [$old_master getName]]} {
+      utl::error FLW 926 "eco: held cell $name cannot take its master [$old_master getName] again"
+    }
+    incr reverted
+  }
+  # a sized cell stands among held cells, so its window is wider: in E6 a buffer of the grant tree
+  # found no site within 6 um (DPL-0036)
+  set fill_out [remove_fill $sized 20.0 5.0]
+  eco_legalize
+  eco_parasitics
+  puts [format "eco: round %d: %d held cells in another threshold voltage, %d more sized (%d fill cells out), %d sized beyond the budget reverted, setup %.1f ps" \
+    $round $swapped [llength $sized] $fill_out $reverted [sta::worst_slack -max]]
+  if {[sta::worst_slack -max] >= $::env(ECO_SETUP_MARGIN) || [llength $reshaped_insts] >= $budget} {
+    break
+  }
 }
 eco_legalize
 check_placement -verbose

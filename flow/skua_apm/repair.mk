@@ -2,7 +2,10 @@
 # slack that the repair leaves above zero, in ps, against the small differences between the flow's
 # timing and sign-off's
 export REPAIR_SETUP_MARGIN = 10
-export REPAIR_HOLD_MARGIN = 10
+# hold is repaired to 3 ps: on R13's routed database a margin of 10 ps took 699 endpoints, and the
+# buffers' new nets left its detailed route with thousands of violations; R15's route missed hold
+# at sign-off by 4.8 ps on 4 endpoints
+export REPAIR_HOLD_MARGIN = 3
 
 # buffers that setup and hold repair may each add, in percent of the cells, and the nets that may
 # lose their wires. the detailed route routes those nets and keeps every other wire. a larger change

@@ -259,6 +259,52 @@ foreach net [$block getNets] {
     set rerouted($name) 1
   }
 }
+# nets of the violations that the detailed route left (its report, REPAIR_DRC_REPORT) lose their
+# wires as well, so that the route takes them up again from their global routes. R15's route ended at
+# its pass limit with 154 violations on 95 nets, most at one channel's end; the supply nets keep
+# their wires.
+set drc_nets 0
+set drc_missing 0
+if {[env_var_exists_and_non_empty REPAIR_DRC_REPORT]} {
+  set file [open $::env(REPAIR_DRC_REPORT)]
+  set report [read $file]
+  close $file
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      # the report writes brackets inside a name escaped, as the database holds them; a name
+      # without them is tried as well
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        # a net that the repair took out has no wires left to route
+        puts "repair: net $name of the route report is no longer in the database"
+        incr drc_missing
+        continue
+      }
+      set name [$net getName]
+      if {[$net getSigType] in {POWER GROUND} || [info exists rerouted($name)]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set rerouted($name) 1
+      incr drc_nets
+    }
+  }
+}
+if {$drc_missing > 0 && $drc_nets == 0} {
+  utl::error FLW 915 "repair: no net of the route report $::env(REPAIR_DRC_REPORT) is in the database"
+}
+puts "repair: $drc_nets nets of the route's remaining violations to route again, $drc_missing gone"
+
 set touched [array size rerouted]
 puts "repair: $touched nets to route again"
 if {$touched > $::env(REPAIR_MAX_NETS)} {
