@@ -67,8 +67,9 @@ proc route_changed_nets {stage} {
       break
     }
     # the router can stop at a pin of an untouched net that it finds no access point for
-    # (DRT-1231): the wires of every net on that pin's cell are then routed again as well
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+    # (DRT-1231): the wires of every net on that pin's cell are then routed again as well. R16r's
+    # route met it twice, at scan enable pins of two lane registers, and passed on the third attempt
+    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
