@@ -566,3 +566,54 @@ swapped 47 cells and took setup from -38.8 to -24.1 ps (59 endpoints left,
 the worst the scan enable into a receive check register's scan enable
 pin). Its result was not written back; the repair stage was not run on
 R15.
+
+R16r: the post-route repair on R15's routed database
+----------------------------------------------------
+
+R16r is ``make repair`` on R15's ``5_2_route.odb`` with the flow of
+commit ``b2bcd15``: threshold voltage swaps first, then sizing, hold to
+3 ps, slew, and the 92 nets of R15's 154 route violations routed again
+with the 81 nets that the repair changed. A first start that kept the
+clock tree's non-default rule was stopped in the router's pass 0, at 4,467
+markers after 70% of the block in 15 minutes; the run below takes the rule
+off its 1,078 nets before the route.
+
+Repair figures (flow's own timing, R15's extraction for unchanged nets)::
+
+  routed, before repair: setup -38.8 ps, hold -15.2 ps, TNS -984.9 ps
+  slew: 19 nets over, 10 buffers
+  setup: 165 endpoints, 31 cells resized (29 by threshold voltage, 2 larger), +10.8 ps
+  hold: 42 endpoints, 14 hold buffers, +3.0 ps
+  41 cells new, moved or with other pin shapes; 173 nets routed again
+
+The router stopped twice with DRT-1231 at the scan enable pins of two lane
+registers (``offer_tpl[1]`` of lane 0 and ``offer_tpl[88]`` of lane 1),
+whose nets it had not been given; each time the wires of the nets on that
+cell were taken off as well and the route started again. The third route
+ran its 11 passes: 7,858 markers after pass 0, then 4,874, 4,686, 4,451,
+4,433 and 4,411 from pass 5 on, in 26.8 minutes for all three starts; it
+changed the wires of 1,518 nets outside the repair. Most markers lie on
+wires that the repair did not touch, and sign-off found one of them.
+
+Sign-off of R16r (``signoff run signoff/skua_apm.toml``, whole, without
+``--record``, in a worktree of ``b2bcd15`` whose hand-off files are the
+repair's)::
+
+  SIGNOFF FAIL skua_apm (not signed off): 22 passed; failed: drc, record;
+  open: routing, lvs, slack, clocks, electrical
+
+  drc: no marker in the 89 windows that the deck drew of the die's 442; it failed on
+       its pending row (skua_apm:drc), under which nothing fails
+  routing, lvs: 1 short, VDD to _10172_ on M3 at (72.81, 123.39) um, where a VDD via
+       stack from the rails to the M5 strap stands between its two cells, _37566_
+       and _37567_; R15's route had the same short
+  setup: -15.0 ps at SS, scan_en to u_rx.check[126]$_DFF_P_/SE, 68 endpoints, 0.680 ns
+  hold: met at every corner, +5.7 ps at SS, +5.2 ps at TT, +0.014 ps at FF
+  clocks: port registers 67.8 ps from the mean at SS (25 over 58.8 ps)
+  electrical: slew over 320 ps at the receive check registers' scan enable pins,
+       6 pins at TT (321.8 ps) and 39 at FF (340.9 ps)
+  record: setup differs from runs/signoff.csv (R15's), as the run was not recorded
+  IR drop 2.33%, power 91.0 mW, cell area 7,771.7 um2, 55,724 cells
+
+The receive check registers' scan enable is one net of 102 loads on a
+BUFx24, the only signal net of more than 96 loads.

@@ -14,3 +14,6 @@ export REPAIR_HOLD_MARGIN = 3
 # and with 0.5% the changed cells touched 1,736 nets.
 export REPAIR_BUFFER_PERCENT = 0.5
 export REPAIR_MAX_NETS = 2000
+
+# a signal net of more loads than this gets a second driver for half of them
+export REPAIR_SPLIT_LOADS = 96

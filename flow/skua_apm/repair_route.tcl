@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
 }
 
 
+
 # the global routes are followed incrementally from here. the repair estimates the nets it changes
 # from their placement; every other net keeps its extracted parasitics
 global_route -start_incremental
@@ -73,6 +74,64 @@ global_route -start_incremental
 if {![grt::have_routes]} {
   utl::error FLW 911 "repair: the database holds no global routes"
 }
+# nets of very many loads
+# a net of more than REPAIR_SPLIT_LOADS loads gets a copy of its driver, fed from the same net, for
+# the loads east of the loads' median. on R16r's database one net passed the bound, the receive
+# check registers' scan enable (103 loads on a BUFx24), whose loads saw 322 to 341 ps of slew and
+# whose path from scan_en missed setup by 15 ps at sign-off. the edits come after the global routes
+# are loaded and before the parasitics estimator starts, which would list the nets as invalid and
+# stop the repairs after (EST-0104).
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $::env(REPAIR_SPLIT_LOADS) || $driver eq "" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  set inputs {}
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || ![string match BUF* [$master getName]]} {
+    puts "repair: net [$net getName] has [llength $loads] loads, but its driver [$driver_inst getName] is no buffer"
+    continue
+  }
+  set order [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
+  set east [lmap entry [lrange $order [expr {[llength $order] / 2}] end] {lindex $entry 0}]
+  set copy [odb::dbInst_create $block $master repair_split_buf_$split_nets]
+  set copy_net [odb::dbNet_create $block repair_split_net_$split_nets]
+  [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set xs {}
+  set ys {}
+  foreach iterm $east {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $copy setPlacementStatus PLACED
+  puts "repair: net [$net getName] of [llength $loads] loads split, [llength $east] of them on [$copy getName]"
+  incr split_nets
+}
+puts "repair: $split_nets nets split"
+
 estimate_parasitics -placement
 read_corner_parasitics $::env(REPAIR_SPEF)
 report_post_route repair "routed, before repair"
@@ -176,6 +235,68 @@ foreach bterm [$block getBTerms] {
 }
 puts "repair: $port_buffers port buffers"
 
+
+# cells at supply shorts
+# a short between a signal net and a supply net that the detailed route left, where a supply via
+# stack stands on a cell's pin access, does not go by routing again: R15's route and R16r's left the
+# same short of _10172_ to a VDD via stack at (72.81, 123.39) um. the cell of that net whose pin is
+# nearest the marker moves two sites away from it, and the legalization below places it.
+array set nudged {}
+if {[env_var_exists_and_non_empty REPAIR_DRC_REPORT]} {
+  set file [open $::env(REPAIR_DRC_REPORT)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  for {set index 0} {$index + 2 < [llength $lines]} {incr index} {
+    if {![string match "*violation type: Short*" [lindex $lines $index]]} {
+      continue
+    }
+    set sources [regexp -all -inline {net:\S+} [lindex $lines [expr {$index + 1}]]]
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $lines [expr {$index + 2}]] \
+          -> x0 y0 x1 y1]} {
+      utl::error FLW 916 "repair: no box in the route report after [lindex $lines $index]"
+    }
+    set names [lmap source $sources {string range $source 4 end}]
+    set supply [lsearch -all -inline -regexp $names {^(VDD|VSS)$}]
+    set signal [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
+    if {[llength $supply] != 1 || [llength $signal] != 1} {
+      continue
+    }
+    set net [$block findNet [lindex $signal 0]]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} [lindex $signal 0]]]
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set marker_x [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]]
+    set marker_y [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
+    set best ""
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $marker_x) + abs(([$box yMin] + [$box yMax]) / 2 - $marker_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $iterm
+        set best_distance $distance
+      }
+    }
+    set inst [$best getInst]
+    if {[info exists nudged([$inst getName])]} {
+      continue
+    }
+    set box [$best getBBox]
+    set step [expr {([$box xMin] + [$box xMax]) / 2 < $marker_x ? -2 * $site_width : 2 * $site_width}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    $inst setPlacementStatus PLACED
+    set nudged([$inst getName]) 1
+    puts [format "repair: %s of net %s, short to %s at (%.3f, %.3f) um, moved %.3f um" [$inst getName] [$net getName] \
+      [lindex $supply 0] [ord::dbu_to_microns $marker_x] [ord::dbu_to_microns $marker_y] [ord::dbu_to_microns $step]]
+  }
+}
+puts "repair: [array size nudged] cells moved away from supply shorts"
+
 # repair with the extracted parasitics; nets that the repair creates are estimated. the buffer
 # limit keeps the change, and so the detailed route, to a few hundred nets. a repair that reaches
 # it stops with RSZ-0060 and keeps the buffers it placed, so the stage goes on with those.
@@ -202,7 +323,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists old_cell($name)] || [lindex $old_cell($name) 0] ne [$inst getMaster] \
-        || [info exists clock_moved($name)]} {
+        || [info exists clock_moved($name)] || [info exists nudged($name)]} {
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
