@@ -217,7 +217,7 @@ eco_legalize
 
 # clock leaf and scan chain of each new register
 # the register takes the clock leaf of the nearest register on a leaf without a clock gate above
-# it, so that its clock arrives with theirs, and joins that register's scan chain just before it
+# it, so that its clock arrives with theirs, and joins a scan chain just before a register of it
 proc free_leaf {net} {
   set name [$net getName]
   if {[info exists ::free_leaves($name)]} {
@@ -242,6 +242,16 @@ proc free_leaf {net} {
   return $free
 }
 
+# the clock port above a clock net, through buffers, inverters and clock gates
+proc leaf_port {net} {
+  if {[llength [$net getBTerms]]} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  set inst [[$net getFirstOutput] getInst]
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [leaf_port [[$inst findITerm $input] getNet]]
+}
+
 set free_flops {}
 foreach inst [$block getInsts] {
   if {[info exists new_cell([$inst getName])] || ![string match SDFH* [[$inst getMaster] getName]]} {
@@ -249,31 +259,119 @@ foreach inst [$block getInsts] {
   }
   set clock [[$inst findITerm CLK] getNet]
   if {$clock ne "NULL" && [free_leaf $clock]} {
-    lappend free_flops [list $inst {*}[$inst getLocation]]
+    lappend free_flops [list $inst {*}[$inst getLocation] [leaf_port $clock]]
   }
 }
+# each new register joins one of the shortest chains of its clock, so that the chains stay within
+# one flop of each other (flow/check_floorplan.py); in E9 the 12 loss counters all joined the chain
+# that passes the arbiters, 469 flops against 457. a chain is traced from its scan input port through
+# buffers to each register's scan input.
+array set chain_of {}
+array set chain_length {}
+array set chain_port {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set chain_length($chain) 0
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    # breadth first through buffers to the next scan input
+    set frontier [list $net]
+    set next "NULL"
+    for {set depth 0} {$depth < 16 && $next eq "NULL" && [llength $frontier]} {incr depth} {
+      set following {}
+      foreach candidate $frontier {
+        foreach iterm [$candidate getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set master [[$load getMaster] getName]
+          if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+            set next $load
+            break
+          }
+          if {[regexp {^(BUF|HB)} $master]} {
+            foreach output [$load getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend following [$output getNet]
+              }
+            }
+          }
+        }
+        if {$next ne "NULL"} {
+          break
+        }
+      }
+      set frontier $following
+    }
+    if {$next eq "NULL" || [info exists chain_of([$next getName])]} {
+      break
+    }
+    set chain_of([$next getName]) $chain
+    if {![info exists chain_port($chain)]} {
+      set chain_port($chain) [leaf_port [[$next findITerm CLK] getNet]]
+    }
+    incr chain_length($chain)
+    set net [[$next findITerm QN] getNet]
+  }
+}
+puts "eco: scan chain lengths traced: [lmap chain [lsort -integer [array names chain_length]] {set chain_length($chain)}]"
+
 foreach entry $eco_registers {
   set name [lindex $entry 0]
   set inst $new_cell($name)
   lassign [$inst getLocation] x y
-  set nearest ""
+  # the clock of the nearest free flop, and the shortest chains among those of that clock
+  set port ""
   set best 1e18
   foreach flop $free_flops {
     set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
     if {$distance < $best} {
       set best $distance
-      set nearest [lindex $flop 0]
+      set port [lindex $flop 3]
+      set nearest_free $flop
     }
   }
-  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  set shortest ""
+  foreach chain [array names chain_length] {
+    if {$chain_port($chain) eq $port && ($shortest eq "" || $chain_length($chain) < $shortest)} {
+      set shortest $chain_length($chain)
+    }
+  }
+  # the nearest register of such a chain, on any leaf; the new register keeps the free leaf
+  set leaf [[[lindex $nearest_free 0] findITerm CLK] getNet]
+  set nearest ""
+  set best 1e18
+  foreach flop_name [array names chain_of] {
+    set chain $chain_of($flop_name)
+    if {$chain_port($chain) ne $port || $chain_length($chain) != $shortest} {
+      continue
+    }
+    set flop [$block findInst $flop_name]
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $flop
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 927 "eco: no scan chain of $port to join for $name"
+  }
+  [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   set shift_in [$nearest findITerm SI]
   set previous [$shift_in getNet]
   $shift_in disconnect
   [$inst findITerm SI] connect $previous
   $shift_in connect [[$inst findITerm QN] getNet]
-  puts [format "eco: %s on leaf %s, scan input of %s, %.2f um away" $name [[[$inst findITerm CLK] getNet] getName] \
-    [$nearest getName] [ord::dbu_to_microns $best]]
+  set chain $chain_of([$nearest getName])
+  incr chain_length($chain)
+  set chain_of($name) $chain
+  puts [format "eco: %s on leaf %s, scan input of %s in chain %d, %.2f um away" $name [[[$inst findITerm CLK] getNet] getName] \
+    [$nearest getName] $chain [ord::dbu_to_microns $best]]
 }
 
 puts "eco: [eco_parasitics] nets estimated"
