@@ -147,10 +147,6 @@ finish: route
 	TMPDIR=/tmp $(ORFS) finish
 
 # picture of the final database with its signal wires
-route-image: finish
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CURDIR)/$(RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/build/flow/routed.png \
-	  IMAGE_ROUTING=1 openroad -gui -no_init flow/skua_apm/image.tcl
-
 # post-route repair on the detailed route, as a flow variant of its own: extraction in a session of
 # its own, the drivers of clock pins over the clock slew bound at TT (flow/clock_slew.tcl), then a bounded repair, legalization and detailed routing of the changed nets alone
 # (flow/skua_apm/repair_route.tcl), then the flow's fill, final report and GDS on the result
@@ -187,6 +183,11 @@ else
 FINAL_STAGE := finish
 FINAL_RESULTS := $(RESULTS)
 endif
+
+# picture of the final database with its wires, of the variant that FINAL names
+route-image: $(FINAL_STAGE)
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/build/flow/routed.png \
+	  IMAGE_ROUTING=1 openroad -gui -no_init flow/skua_apm/image.tcl
 
 # a file is copied only when it changed, so that the views made from it stay current
 copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)

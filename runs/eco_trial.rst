@@ -201,3 +201,44 @@ takes 172 to 185 ps), and through four hold buffers to ``wd_in``. The
 resizer estimates the nets that it changes from their placement and rates
 them better than the extraction does, which is why E7's single round
 stopped 94 ps short of its own figure.
+
+E9: the ECO routed and signed off on R15's database
+---------------------------------------------------
+
+``make eco`` at commit ``c2ea75d`` on R15's hand-off database, then the
+sign-off steps of ``make signoff-eco`` (``signoff run
+signoff/skua_apm_eco.toml --record``, the floorplan check and the clock
+check at both corners) on its result. The stage repaired as in E8 (113
+cells added, 2 moved, 156 resized; 201 nets routed again). Its detailed
+route took 46 minutes on 14 threads over three starts, the first two
+stopped by DRT-1231 at the same two lane registers' scan enable pins as in
+R16r, and ended after pass 10 with 9,016 markers. The scan shift
+simulation on its final netlist passed on all 16 chains.
+
+Sign-off::
+
+  SIGNOFF FAIL skua_apm_eco (not signed off): 23 passed; failed: routing, drc, lvs,
+  slack, clocks, electrical
+
+  frozen: passed (ports, pins, pin order, outline, clock tree, the 12 loss counters excepted)
+  goals: eco_cells 115 (113 added, 2 moved) against 200; loaded failover 4,109 cycles
+       against 4,628
+  routing: 42 violations and lvs 8 shorts, most of them within 2 um of (126.6, 117.8) um,
+       among the new gates; drc: 9 markers (M4.S.1, M4.S.2, M4.AUX.3, M5.S.2, V4) there
+  setup: -129.4 ps at SS, lane 2's qpn[0] through the new walker request gates (five
+       levels, 304 ps) and the lane write grant's buffer tree to u_tpl3 wd_in[34];
+       324 endpoints, 10.7 ns in all; the flow's own estimate after repair was -48.3 ps
+  hold: -2.7 ps at SS, -1.5 ps at TT, -3.6 ps at FF, on 2 to 6 AXI read data endpoints
+  clocks: port registers 67.5 ps from the mean at SS (22 over 58.8 ps)
+  electrical: slew over 320 ps at 18 pins at SS, worst 565 ps (_40864_/A2), as R15
+  IR drop 2.34%, power 91.0 mW, 55,798 cells
+
+The project's floorplan and scan check failed on the ECO database: the 12
+loss counters had all joined chain 9, which the arbiters' registers share,
+so that it held 469 flops against 457 in the others. The stage now traces
+the chains from their scan input ports and puts each new register into one
+of the shortest chains of its clock, before the register of that chain
+nearest to it; tried on R15's database to that point (E10), the counters
+went to 12 different chains, 2.5 to 93 um from their new registers, and
+the core chains came to 457 and 458 flops. The clock check gave 54.2 ps of
+port register spread at the slow corner against the project's 30 ps.

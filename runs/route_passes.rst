@@ -617,3 +617,63 @@ repair's)::
 
 The receive check registers' scan enable is one net of 102 loads on a
 BUFx24, the only signal net of more than 96 loads.
+
+R17r: the post-route repair with the net split and the supply-short move
+------------------------------------------------------------------------
+
+R17r is ``make repair`` on R15's ``5_2_route.odb`` with the flow of commit
+``0838b98``, then ``make FINAL=repair signoff-base``. Beside R16r's steps
+the repair gives the receive check registers' scan enable net (102 loads)
+a second BUFx24 for its 51 loads east of the median, and moves
+``_37566_``, whose net ``_10172_`` ends in the short to the VDD via stack,
+0.108 um west. A first start stopped on EST-0104, since the split, made
+after the estimator had started, left the estimator's list of invalid nets
+full; the split now comes between the loading of the global routes and the
+first estimate. A second start was killed by the machine's memory limit in
+the router's pass 0, while the ECO's sign-off (E9) ran beside it; the third
+ran alone.
+
+Repair figures (flow's own timing)::
+
+  routed, before repair (with the split): setup -38.8 ps, hold -15.2 ps, TNS -899.5 ps
+  slew: 18 nets over, 10 buffers
+  setup: 119 endpoints, 30 cells resized (28 by threshold voltage, 2 larger), +10.8 ps
+  hold: 42 endpoints, 14 hold buffers, +3.0 ps
+  42 cells new, moved or with other pin shapes; 176 nets routed again
+
+The router stopped with DRT-1231 at the same two scan enable pins as in
+R16r and passed on its third start: 7,995 markers after pass 0, then
+4,851, 4,742, 4,531, 4,467 and 4,458 from pass 5 on, in 33.3 minutes for
+all three starts. It changed the wires of 1,441 nets outside the repair.
+
+Sign-off of R17r (``make FINAL=repair signoff-base``: ``signoff run
+signoff/skua_apm.toml --record`` on the repair's hand-off files, then the
+project's own checks; it wrote ``runs/signoff.csv``)::
+
+  SIGNOFF FAIL skua_apm (not signed off): 22 passed; failed: routing, drc, lvs,
+  electrical; open: slack, clocks
+
+  routing, drc, lvs, electrical: each failed only on its own pending row, under which
+       nothing failed any more (the rows were R15's); the routing check found no
+       violation and no open, the deck no marker in its 89 windows, the layout no short,
+       and no pin is over the slew or capacitance limits
+  setup: -10.9 ps at SS, lane 3's source[1] to its offer_tpl[60] register, 21 endpoints,
+       0.138 ns in all; +91.5 ps at TT, +136.3 ps at FF
+  hold: +5.3 ps at SS, +4.9 ps at TT, -0.12 ps at FF on one input path (s_axi_awvalid
+       to u_axi_front.write_window)
+  output hold at FF +35.3 ps (u_tx0.data_qpn[2] to scan_out[1])
+  clocks: port registers 67.8 ps from the mean at SS (25 of 6,857 over 58.8 ps), 52.3 ps
+       at TT, 48.5 ps at FF; clock slew at TT 40.4 ps
+  IR drop 2.33%, power 91.0 mW, cell area 7,772.1 um2, 55,725 cells, 858,983 um of wire
+
+  flow/check_floorplan.py: pass (aspect 1.601, starting utilization 50.05%, 55.0% now,
+       SLVT 7.9% of 55,603 cells, chains 457 to 458 and 83)
+  scan shift on the final netlist: pass, 16 chains, 1,912 cycles
+  four-state reset: pass
+  flow/check_clocks.tcl: 54.3 ps at the slow corner, 47.5 ps at the fast one (bound 30): fail
+
+Sign-off's routing check and layout trace found none of the router's own
+4,458 markers, nor did the deck in the 89 windows that it drew; the other
+353 windows were not checked by the deck. The markers stand on wires that
+the repair did not touch; R13r's, 3,446 of them, stood mostly at the
+clock tree's drivers, whose nets then carried the non-default rule.
