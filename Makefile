@@ -172,10 +172,10 @@ $(REPAIR)/6_final.gds: $(RESULTS)/5_2_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(REPAIR)/5_1_grt.sdc
 	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# hand-off files that the sign-off configuration names, from the flow's final stage (FINAL=base)
-# or from the post-route repair (FINAL=repair)
+# hand-off files that the sign-off configuration names, from the post-route repair (FINAL=repair,
+# the default since R17r) or from the flow's final stage (FINAL=base)
 HANDOFF := build/skua_apm
-FINAL ?= base
+FINAL ?= repair
 ifeq ($(FINAL),repair)
 FINAL_STAGE := repair
 FINAL_RESULTS := $(REPAIR)
