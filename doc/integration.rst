@@ -290,8 +290,9 @@ The inputs of a port are the first 12 pins of its segment, apart from
 ``doc/south_pins.csv`` lists every south pin with its direction, layer,
 position, order, clock and budget, as read from the base revision's routed
 database and the functional constraints (``make pin-order``; the committed
-file comes from run R13's final database, flow of commit ``e2f0608``, and
-its 604 pins stand 0.384 to 0.432 um apart, 151 in each port's segment). The file and the LEF are the
+file was written from run R13's final database, flow of commit ``e2f0608``,
+and written again unchanged from R15's and R17r's; its 604 pins
+stand 0.384 to 0.432 um apart, 151 in each port's segment). The file and the LEF are the
 reference for the south neighbour's pin placement.
 
 
@@ -356,8 +357,12 @@ delay of 0 ps from the mean clock arrival and 8 ps of hold uncertainty. A
 neighbour register clocked at that mean arrival may therefore change its
 output at once, and the hold margin of the block's inputs is inside the
 block. The hold margin of the neighbours' inputs is the earliest change of a
-block output after the mean clock arrival at the FF corner. Neither margin is
-yet measured on this outline, since no run has routed it. Hold across the
+block output after the mean clock arrival at the FF corner. In the base
+revision's sign-off (run R17r) the block's input paths miss hold by 0.12 ps
+at FF on one input (``s_axi_awvalid``, listed in ``signoff/pending``) and
+meet it at SS and TT, and the outputs' hold slack against their budgets is
+35.3 ps at FF (``u_tx0.data_qpn[2]`` to ``scan_out[1]``), 53.1 ps at TT and
+77.9 ps at SS. Hold across the
 boundary is judged in flat timing with each revision's netlist and SPEF,
 because the Liberty models overstate the earliest clock-to-output (Hand-off
 views).

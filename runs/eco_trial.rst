@@ -242,3 +242,52 @@ nearest to it; tried on R15's database to that point (E10), the counters
 went to 12 different chains, 2.5 to 93 um from their new registers, and
 the core chains came to 457 and 458 flops. The clock check gave 54.2 ps of
 port register spread at the slow corner against the project's 30 ps.
+
+E11: the ECO on R17r's database, routed and signed off
+------------------------------------------------------
+
+``make eco`` at commit ``ba72ea1`` (``FINAL=repair``: the base is R17r's
+hand-off database), then the sign-off steps of ``make signoff-eco``
+(``signoff run signoff/skua_apm_eco.toml --record``, the floorplan check,
+the clock check at both corners). The patch was the same 113 cells. The
+repair took three rounds, -255.6 ps patched and placed, then -90.5, -41.8
+and -33.6 ps (flow's own timing), with 116 held cells in another threshold
+voltage and 2 held cells sized; 113 cells added, 1 moved, 203 nets routed
+again. The 12 loss counters joined 12 different chains (lengths 457 to 458
+and 83). The base database no longer carried the clock tree's non-default
+rule, and the detailed route ran in one start of 24 minutes: 6,357 markers
+after pass 0, then 1,455, 1,180, 451, 252, 177, 142, 106, 102, 88 and 29
+after pass 10. The scan shift simulation on its final netlist passed on all
+16 chains.
+
+Sign-off::
+
+  SIGNOFF FAIL skua_apm_eco (not signed off): 23 passed; failed: routing, drc, lvs,
+  slack, clocks, electrical
+
+  frozen: passed; goals: eco_cells 114 (113 added, 1 moved) against 200, loaded failover
+       4,109 cycles against 4,628
+  routing: 23 violations and lvs 4 shorts, all but one within 2.5 um of (127.2, 118.2) um
+       among the new gates, one at the AV2 memory's edge; drc: 4 markers (M4.S.2) there
+  setup: -150.7 ps at SS, lane 3's qpn[0] through the new walker request gates to
+       u_av1 wd_in[96]; 343 endpoints, 14.15 ns in all
+  hold: -26.5 ps at SS, -36.2 ps at TT, -43.5 ps at FF, worst from a lane register to the
+       scan input of u_xbar.u_arbiter0.lost_count[1]; at FF four loss counters' scan
+       inputs and the base's one input path (s_axi_awvalid, -0.1 ps)
+  electrical: slew over 320 ps at 20 pins at SS, worst 441 ps, on scan enable nets that
+       now reach the new registers
+  clocks: port registers 68.0 ps from the mean at SS (26 over 58.8 ps); clock slew at TT
+       47.7 ps
+  IR drop 2.34%, power 91.0 mW, 55,838 cells
+
+  flow/check_floorplan.py: pass (chains balanced within one)
+  flow/check_clocks.tcl: 54.3 ps at the slow corner against 30 ps: fail
+
+E11 traded E9's chain imbalance for a hold miss: a counter placed beside
+its arbiter now takes its scan input from a register up to 93 um away, on
+another clock leaf, and joins that chain's scan enable net. The stage
+repairs setup only, and neither the new scan inputs' hold nor the longer
+scan enable nets were repaired. The setup miss is the patch's five gate
+levels (about 300 ps) on the walker request into the lane write grants,
+which the stage's sizing and threshold voltage swaps within the cell budget
+did not recover.

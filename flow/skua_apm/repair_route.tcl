@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/post_route.tcl
+source $::env(BLOCK_DIR)/footprint.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_DIR)/final.tcl
@@ -25,31 +26,6 @@ proc wire_signature {net} {
     append signature " [$wire getOpcode $index] [$wire getData $index]"
   }
   return [zlib crc32 $signature]
-}
-
-# routing layer shapes of a master
-# a threshold voltage swap keeps these shapes, so the cell keeps its wires
-proc master_footprint {master} {
-  if {[info exists ::footprint($master)]} {
-    return $::footprint($master)
-  }
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set ::footprint($master) [lsort $shapes]
-  return $::footprint($master)
 }
 
 array set old_pins {}

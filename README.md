@@ -5,153 +5,170 @@ channel adapter. It holds the address vectors, migration state and prebuilt
 transmit header templates of 1,024 queue pairs in 13 single-port SRAM macros,
 answers a header lookup for each of four transmit ports, checks the path of
 every received packet, and moves every queue pair bound to a failed port onto
-its alternate path. It is one flat ASAP7 block, clocked at 850 MHz.
+its alternate path. It is one flat ASAP7 block, clocked at 850 MHz, delivered
+in two revisions: the base revision, and an ECO revision that adds the
+specification's aging rule to the AV and ST bank arbiters.
 
-![routed layout of run R15](runs/routed_r15.png)
+![routed layout of run R17r](runs/routed_r17r.png)
 
-The picture shows run R15's final database with its wires
-(`make route-image`, scaled to 800 pixels): the macro row across the
+The picture shows the base revision's final database, run R17r, with its
+wires (`make route-image`, scaled to 800 pixels): the macro row across the
 middle of the core, the west strip and the GID memory on the east edge.
 
 ## Targets and results
 
-The figures below come from run R15: `make signoff-base` from an empty
-build folder, with the flow of commit `b101c9a` (the stages before global
-route ran at `b70c77d`, whose flow is the same for them), through the
-detailed route and `signoff run signoff/skua_apm.toml --record`
-(`runs/route_passes.rst`, `runs/signoff.csv`). The commits after
-`b101c9a` change the post-route repair (not run on R15), the ECO stage's
-thread count, records and documents. Records of every run:
-`runs/README.rst`.
+The base revision's figures come from run R17r: `make repair` on the
+routed database of run R15 (`make signoff-base` from an empty build folder,
+flow of commit `b101c9a`), with the post-route repair of commit `0838b98`,
+then `make FINAL=repair signoff-base`, which ran `signoff run
+signoff/skua_apm.toml --record` whole and the project's own checks
+(`runs/route_passes.rst`, R15 and R17r). The ECO revision's come from run
+E11: `make eco` at commit `ba72ea1` on R17r's database, then the sign-off
+steps of `make signoff-eco` (`runs/eco_trial.rst`, E11). `runs/signoff.csv`
+holds both runs' recorded figures. The commits after `ba72ea1` move the
+repair's footprint procedure into `flow/skua_apm/footprint.tcl`, which the
+ECO stage already used, with no change of function, and change records and
+documents. Records of every run: `runs/README.rst`.
 
-| target | limit | result (R15, sign-off unless noted) |
-|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | -38.8 ps, 139 endpoints, 1.76 ns in all (R13: -107.4 ps) |
-| hold, every corner | slack >= 0 | -4.8 ps at SS (4 endpoints), -3.4 ps at TT (2), -4.5 ps at FF (6) |
-| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 67.4 ps at SS (22 of 6,857), 51.9 at TT, 48.9 at FF; `flow/check_clocks.tcl`: 53.9 ps slow, 47.6 ps fast |
-| clock slew at TT | at most 60 ps | 40.3 ps, no pin over (pass) |
-| signal slew | at most 320 ps | 10 pins over at SS, 46 at FF, worst 561 ps |
-| header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) |
-| 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles (bench `workload`) |
-| SLVT share of cells | at most 35% | 7.9% of 55,563 cells |
-| outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 |
-| starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 55.0% after routing |
-| cells and macros | about 50,000 and 13 | 55,685 at global route (41,276 after synthesis), 13 |
-| hold buffers | (project: as few as the skew allows) | 2,835 at the clock tree stage, 558 more at global route |
-| signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid |
-| detailed route | no violation | 154 after pass 10 (3 h 12 min, 14 threads), 130 of them in one 20 um square |
-| power | from the workload | 91.0 mW over the failover window |
-| static IR drop | at most 3% per rail | VDD 2.33%, VSS 1.98% |
-| DRC and LVS | clean | fail: 11 DRC markers and 18 shorts, at the route's unfinished spots |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) |
+| target | limit | base revision (R17r, sign-off) | ECO revision (E11, sign-off) |
+|---|---|---|---|
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | -10.9 ps, 21 endpoints, 0.138 ns in all (R15: -38.8 ps) | -150.7 ps, 343 endpoints, 14.15 ns in all |
+| hold, every corner | slack >= 0 | +5.3 ps at SS, +4.9 at TT, -0.12 at FF (1 input path) | -26.5 ps at SS, -36.2 at TT, -43.5 at FF (up to four new loss counters' scan inputs, and at FF the base's one input path) |
+| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 67.8 ps at SS (25 of 6,857), 52.3 at TT, 48.5 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.5 ps fast | 68.0 ps at SS (26 of 6,869), 52.5 at TT, 48.4 at FF; 54.3 ps slow |
+| clock slew at TT | at most 60 ps | 40.4 ps (pass) | 47.7 ps (pass) |
+| signal slew and capacitance | at most 320 ps | no pin over (pass) | 20 pins over at SS, worst 441 ps |
+| routing, DRC, LVS | clean | clean (pass; the deck drew 89 of the die's 442 windows) | 23 routing violations, 4 DRC markers, 4 shorts at the new gates |
+| header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) | 4 cycles |
+| 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles (bench `workload`) | 1,549 cycles |
+| failover under a receive check on one bank each cycle | ECO revision: at most 4,628 cycles | not bounded (listed) | 4,109 cycles (pass) |
+| ECO cells added and moved | at most 200 | - | 114 (113 added, 1 moved; pass) |
+| frozen ports, pins, pin order, outline, clock tree | unchanged from the base | - | pass (the 12 new loss counters excepted) |
+| SLVT share of cells | at most 35% | 7.9% of 55,603 cells | 8.2% of 55,716 cells |
+| outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 | the same |
+| starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 55.0% after routing | the same start |
+| cells and macros | about 50,000 and 13 | 55,725 (41,276 after synthesis), 13 | 55,838, 13 |
+| hold buffers | (project: as few as the skew allows) | 2,835 at the clock tree stage, 558 at global route, 14 in the repair | the base's |
+| signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | the same |
+| power | from the workload | 91.0 mW over the failover window | 91.0 mW |
+| static IR drop | at most 3% per rail | 2.33% (pass) | 2.34% (pass) |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) | pass on the patched RTL |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) | pass on the patched RTL |
+| gate simulation, equivalence | pass | pass | pass (equivalence with the patched RTL's synthesis) |
 
 ## Status
 
-skua-apm is **not signed off**. The last whole sign-off run, R15's on the
-locked 50% outline, ended in `SIGNOFF FAIL` with 22 checks passing:
-routing, DRC and LVS failed on the spots that its detailed route left
-unfinished, and slack, clocks and electrical are open. Each is listed in
-`signoff/pending` with its figure (the routing, DRC and LVS rows were added
-after that run). This is a flat block, so flat timing across a hierarchy
-does not apply.
+skua-apm is **not signed off**, in either revision.
+
+The last sign-off runs gave these verdicts, as they came:
+
+- Base revision, R17r: `SIGNOFF FAIL skua_apm (not signed off): 22 passed;
+  failed: routing, drc, lvs, electrical; open: slack, clocks`. The four
+  failures were only the pending rows of R15, under which nothing failed any
+  more. Those rows were taken out, and `signoff run signoff/skua_apm.toml
+  --only routing,drc,lvs,electrical` then passed all four (`SIGNOFF
+  PARTIAL`, 4 passed). A whole run with the present pending list has not been
+  made; by these two runs its verdict would be `SIGNOFF OPEN`, with slack
+  and clocks open.
+- ECO revision, E11: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
+  passed; failed: routing, drc, lvs, slack, clocks, electrical`. Each is now
+  listed in `signoff/pending`.
+
+This is a flat block, so flat timing across a hierarchy does not apply.
+Release 1.0 has not been made: neither revision is signed off, and no
+`make signoff` from a clean checkout of one commit has run both revisions
+(`signoff run --release` was not run).
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
   `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`; no RTL
-  change since.
+  change since. The ECO revision's RTL is a patch in `eco/`.
 - The self-checking testbench: eleven runs pass on the RTL and on the
-  synthesized netlist, and sign-off's gate simulation passed on R15's final
-  netlist. The walks run also covers review finding R3-3 (three ports
-  falling late in a walk): the walk ends within 660 + N cycles of the last
-  join, measured 647 (`doc/specification.rst`, Failover).
+  synthesized netlist, and sign-off's gate simulation passed on R17r's and
+  E11's final netlists. The walks run also covers review finding R3-3 (three
+  ports falling late in a walk): the walk ends within 660 + N cycles of the
+  last join, measured 647 (`doc/specification.rst`, Failover).
 - Coverage 99.6% of lines and 99.4% of branches, with no exclusion; every
-  drawn mutant is caught. Sign-off's equiv and rtl checks pass on R15.
+  drawn mutant is caught. Sign-off's equiv and rtl checks pass on R17r.
 - The Murphi models of the APM protocol and the lane pipeline (`make model`).
-- The four-state reset check (`make reset-x`, also in CI), passed in R15.
+- The four-state reset check (`make reset-x`, also in CI), passed in R17r's
+  sign-off.
 - Outline: the core follows from 50% starting utilization and a 1.6:1
   aspect (253.80 x 158.49 um, die 42,024 um2 against the 42,100 um2 goal).
   The macro row keeps 16 um channels and gets its width back from 1 um gaps
   and a 20.3 um west strip (`runs/outline_50.rst`);
   `flow/check_floorplan.py` holds the aspect to 1.5 to 1.7 and the
-  starting utilization to 49.5% or more, and passed on R15's final
-  database. A review of the outline found three low faults, all fixed
-  (`doc/design_review.rst`, O-1 to O-3).
+  starting utilization to 49.5% or more, and passed on R17r's and E11's
+  final databases.
 - Scan: 16 chains (15 of 457 to 458 flops on core_clk, one of 83 on
   cfg_clk), each scan port behind its own buffer, restitched along the
   clock leaves at the clock tree stage (`runs/scan_by_leaf.rst`); the scan
-  shift simulation passes on the placed netlist in CI and on R15's final
-  netlist.
-- Clock slew at TT: 40.3 ps at the worst register clock pin in R15's
-  sign-off, with the clock gate clones held within 40 um
-  (`runs/clock_slew.rst`, C15).
-- IR drop (VDD 2.33%, VSS 1.98%) and power (91.0 mW) pass sign-off on R15.
-- ECO revision, function: the aging rule is a patch in `eco/`, applied by
-  `make eco-rtl` to a copy; on the patched RTL, bench (with the new aging
-  run), coverage and mutants pass in `signoff/skua_apm_eco.toml`.
+  shift simulation passes on the placed netlist in CI and on R17r's and
+  E11's final netlists.
+- Base revision, routing, DRC, LVS and electrical: R15's detailed route had
+  left 154 violations, most at the north end of the channel between the AV1
+  and TPL1 memories. The post-route repair (`make repair`) routes the nets
+  of those violations again with the nets it changes, takes the clock
+  tree's non-default rule off before its route (with the rule, the router
+  flagged the tree's stored wires at their drivers' pins and could not
+  clear them, R13r), splits the one net of over 96 loads (the receive check
+  registers' scan enable, whose slew had been 322 to 341 ps) and moves the
+  cell of the one short to a supply via stack by two sites. R17r's sign-off
+  found no routing violation, no DRC marker and no short, and no pin over
+  the slew and capacitance limits (`runs/route_passes.rst`, R16r and R17r).
+- Base revision, hold at SS and TT, clock slew at TT (40.4 ps), IR drop
+  (2.33%) and power (91.0 mW) pass sign-off on R17r.
+- ECO revision: the frozen check (ports, pins, pin order, outline, clock
+  tree), the cell budget (114 of 200), the loaded failover bound (4,109
+  cycles against 4,628), bench, coverage, mutants, equivalence with the
+  patched RTL's synthesis, gate simulation, IR drop and power pass in E11's
+  sign-off; the floorplan and scan check passes on its final database.
+- Hand-off views: `make views` wrote both revisions' LEF abstracts, Liberty
+  (SS, TT, FF, one session each), SPEF of each corner and the SDC of both
+  modes, from R17r's and E11's final databases, into `build/skua_apm` and
+  `build/skua_apm_eco` (not committed); these are the steps of `make
+  handoff` after `make eco`.
 - South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
-  from R13's final database (604 pins, 151 a port); not written again
-  from R15's.
+  from R13's final database and written again unchanged from R15's and
+  R17r's (604 pins, 151 a port).
 
 Open (each is listed in `signoff/pending` with its figure):
-- Detailed route: R15's ended after pass 10 with 154 violations, 130 of
-  them in one 20 um square of the macro band's west half, at about (92 to
-  98, 94 to 98) um; DRC (11 markers) and LVS (18 shorts) fail on the same
-  spots. R13, with 4,250 fewer cells, was clean after pass 8. The extra
-  cells are the tree of the 40 um clock gate clones, the hold buffers of the
-  global-route stage's 10 ps margin and its slew buffers
-  (`runs/route_passes.rst`, R15). The spot is the north end of the 16 um
-  channel between the AV1 and TPL1 memories, where TPL1's west-edge pins
-  take their hold buffers: 224 hold buffers reach into a 14 x 12 um window
-  there.
-- Setup: -38.8 ps at SS, 139 endpoints (R13: -107.4 ps). The global-route
-  stage now estimates with the extraction's wire capacitance
-  (`flow/skua_apm/rc.tcl`, scale 1.12) and reads the constraints again on
-  its routes, so that the port budgets follow the tree there. The
-  post-route repair's threshold voltage pass, tried alone on R15, gave
-  -24.1 ps with 47 swaps; the rest are scan enable paths.
-- Hold: -4.8 ps at SS, -3.4 at TT, -4.5 at FF, on 2 to 6 endpoints (R13:
-  -11.5 ps at FF on 192).
-- Port registers from the mean clock arrival: 67.4 ps at SS in sign-off
-  (against 58.8 ps; 22 registers over, none at TT or FF) and 53.9 ps in
-  `flow/check_clocks.tcl` (against the project's 30 ps). Three attempts:
-  clone and leaf bounds with long-feed buffers (R7 to R9,
+- Base setup: -10.9 ps at SS on 21 endpoints, lane 3's source register
+  into its offer_tpl registers. The repair's own timing, with placement
+  estimates for the nets it changed, showed +10.8 ps.
+- Base hold: -0.12 ps at FF on one input path (`s_axi_awvalid` to
+  `u_axi_front.write_window`); met at SS and TT.
+- Port registers from the mean clock arrival, both revisions: 67.8 ps at
+  SS in sign-off (against 58.8 ps; 25 registers over, none at TT or FF) and
+  54.3 ps in `flow/check_clocks.tcl` (against the project's 30 ps). Three
+  attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
   `runs/clock_gate_clones.rst`), a balance of the port register leaves at
   the clock tree stage (R11: 61.2 ps, since the global routes undo the
   placement estimate's balance), and the same balance at global route (R12:
   stopped with EST-0104, whose cause is in `runs/clock_slew.rst`).
   `flow/skua_apm/port_leaves.tcl` is not in the flow.
-- Signal slew: 10 pins over 320 ps at SS, 46 at FF (R13: 134 at SS).
-- Post-route repair (`make repair`): on R13's database it met setup (+11.2
-  ps with 96 resized cells) but its detailed route of 1,736 changed nets
-  ended after pass 10 with 3,446 violations (R13r). It now repairs setup by
-  threshold voltage swaps first, which keep every wire (86 swaps took R13
-  from -107.4 to -47.0 ps), and leaves out the detailed route when no net
-  lost its wires. It was not run on R15.
-- ECO revision, layout: `make eco` and its sign-off (`make signoff-eco`,
-  part of `make signoff`) have not reached a routed database on the new
-  outline. On R13's database (E2) the stage added 113 cells and moved none,
-  189 nets to route again, with setup at -201.9 ps after sizing the new
-  cells; on R15's (E4) a threshold voltage pass on the held cells sized six
-  of them up, and the legalization failed, so that pass was reverted
-  (`runs/eco_trial.rst`). A rewrite of the arbiter that keeps the walker
-  request OR off the lane grants (E3) made the patch 509 cells and was
-  reverted.
-- Hand-off views: `make views` wrote the base revision's LEF abstract,
-  Liberty (SS, TT, FF, one session each), SPEF of each corner and the SDC
-  of both modes from R15's final database (in `build/skua_apm`, not
-  committed); `make handoff`, which adds the ECO revision's, has not run on
-  this outline.
+- ECO setup: -150.7 ps. The aging patch puts five gate levels (about 300
+  ps) on the walker request into the lane write grants; the ECO stage's
+  threshold voltage swaps and sizing within the cell budget recover part of
+  it (-255.6 ps patched to -33.6 ps by its own estimate), and the rest
+  shows once the changed nets are extracted. A rewrite of the arbiter that
+  keeps the walker request OR off the grants (E3) made the patch 509 cells.
+- ECO hold: -43.5 ps at FF on the new loss counters' scan inputs. To keep
+  the chains within one flop of each other, each counter joins one of the
+  shortest chains, up to 93 um away on another clock leaf, and the stage
+  does not repair hold (`runs/eco_trial.rst`, E9 to E11).
+- ECO routing, DRC and LVS: 23 violations, 4 markers and 4 shorts among the
+  new gates near (127, 118) um; ECO slew: 20 pins over at SS on the scan
+  enable nets that the counters joined.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in clean clones of commit `b101c9a` (R15's flow) and of `ab821e1`,
-each beside R15 at low priority, and of `ad72628` (about 20 minutes
-beside `make views`), which has every flow, constraint and test file of
-the latest commit; the commits after `ad72628` change only the README,
-`runs/` and `signoff/pending`.
+steps in a clean clone of commit `ba72ea1` (with an empty HOME, at low
+priority beside E11's detailed route); the commits after it change only
+the post-route repair's sourcing of `flow/skua_apm/footprint.tcl` (which
+CI does not run), the README, `doc/integration.rst`, `runs/` and
+`signoff/pending`.
 
 ## Layout of the repository
 
@@ -191,14 +208,14 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift` | the scan shift simulation on the placed netlist |
 | `make cts`, `make grt`, `make route`, `make finish` | the flow through the clock tree, global route, detailed route (14 threads, until clean or after pass 10, `flow/skua_apm/route.mk`) and GDS |
-| `make repair` | post-route repair on the detailed route, as the flow variant `repair`: extraction, the drivers of clock pins over 60 ps at TT moved to their sinks, port buffers, slew repair, setup repair by threshold voltage swaps first (they keep every wire) and then by size and buffers, hold repair, all within a bounded number of buffers and nets (`flow/skua_apm/repair.mk`), legalization of new cells only, detailed routing of the changed nets alone (left out when no net lost its wires), then fill, final report and GDS |
-| `make route-image` | picture of the final database with its wires |
+| `make repair` | post-route repair on the detailed route, as the flow variant `repair`: extraction, the drivers of clock pins over 60 ps at TT moved to their sinks, a second driver for any net of more than 96 loads, port buffers, the cell at each supply short of the route moved by two sites, slew repair, setup repair by threshold voltage swaps first (they keep every wire) and then by size and buffers, hold repair to 3 ps, all within a bounded number of buffers and nets (`flow/skua_apm/repair.mk`), legalization of new and moved cells only, the clock tree's non-default rule taken off, detailed routing of the changed nets and of the nets of the route's remaining violations (left out when no net lost its wires), then fill, final report and GDS |
+| `make route-image` | picture of the final database with its wires (of the variant that `FINAL` names) |
 | `make handoff-files` | copies the netlists, database and GDS that `signoff/skua_apm.toml` names into `build/skua_apm` |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's RTL and testbench: the patches in `eco/` applied to a copy in `build/eco`, and its bench |
-| `make eco` | the ECO revision's layout on the base revision's routed database, into `build/skua_apm_eco` |
+| `make eco` | the ECO revision's layout on the base revision's final database (`FINAL`), into `build/skua_apm_eco`: the patched RTL's synthesis, the patch placed beside its arbiters, its registers on existing clock leaves and in the shortest scan chains, setup repair by threshold voltage and size in up to three rounds within 200 cells added or moved, and a detailed route of the changed nets |
 | `make handoff` | the hand-off views of both revisions (LEF abstract, Liberty and SPEF at SS, TT and FF, SDC of each mode) beside their netlist, database and GDS, then the south-edge pin order |
 | `make pin-order` | `doc/south_pins.csv` from the final database |
-| `make signoff` | both revisions: `make signoff-base` builds to GDS, runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners; `FINAL=repair` takes the post-route repair's result); `make signoff-eco` builds the ECO revision (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it |
+| `make signoff` | both revisions: `make signoff-base` builds to GDS and runs the post-route repair (`FINAL=repair`, the default; `FINAL=base` takes the detailed route's result), runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners); `make signoff-eco` builds the ECO revision on that database (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it |
 
 Each flow target up to global route, and `make repair`, first runs `flow/stale_stages.sh`, which
 hashes every stage's inputs and cleans the first stage whose inputs changed in content, with
