@@ -118,8 +118,9 @@ at all. ``write_timing_model`` lists VDD and VSS as input pins with no arc
 and no capacitance. They are connected through the LEF's power pins.
 
 The models are abstracts for planning the parent's setup, and they are not
-the reference for the boundary. On the last routed database (run R5, on the
-previous outline) a parent timed against them was compared with flat timing
+the reference for the boundary. On run R5's routed database (the previous
+outline; the comparison has not been made again on R17r's or E11's views)
+a parent timed against them was compared with flat timing
 of the netlist and SPEF, both without driving cells and with 0 ps external
 delays on every functional port. The table gives the model's slack less the
 flat slack, so a positive figure is optimistic.

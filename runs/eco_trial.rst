@@ -281,7 +281,7 @@ Sign-off::
   IR drop 2.34%, power 91.0 mW, 55,838 cells
 
   flow/check_floorplan.py: pass (chains balanced within one)
-  flow/check_clocks.tcl: 54.3 ps at the slow corner against 30 ps: fail
+  flow/check_clocks.tcl: 54.3 ps at the slow corner, 47.4 ps at the fast one (bound 30): fail
 
 E11 traded E9's chain imbalance for a hold miss: a counter placed beside
 its arbiter now takes its scan input from a register up to 93 um away, on

@@ -34,7 +34,7 @@ documents. Records of every run: `runs/README.rst`.
 |---|---|---|---|
 | core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | -10.9 ps, 21 endpoints, 0.138 ns in all (R15: -38.8 ps) | -150.7 ps, 343 endpoints, 14.15 ns in all |
 | hold, every corner | slack >= 0 | +5.3 ps at SS, +4.9 at TT, -0.12 at FF (1 input path) | -26.5 ps at SS, -36.2 at TT, -43.5 at FF (up to four new loss counters' scan inputs, and at FF the base's one input path) |
-| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 67.8 ps at SS (25 of 6,857), 52.3 at TT, 48.5 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.5 ps fast | 68.0 ps at SS (26 of 6,869), 52.5 at TT, 48.4 at FF; 54.3 ps slow |
+| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 67.8 ps at SS (25 of 6,857), 52.3 at TT, 48.5 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.5 ps fast | 68.0 ps at SS (26 of 6,869), 52.5 at TT, 48.4 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.4 ps fast |
 | clock slew at TT | at most 60 ps | 40.4 ps (pass) | 47.7 ps (pass) |
 | signal slew and capacitance | at most 320 ps | no pin over (pass) | 20 pins over at SS, worst 441 ps |
 | routing, DRC, LVS | clean | clean (pass; the deck drew 89 of the die's 442 windows) | 23 routing violations, 4 DRC markers, 4 shorts at the new gates |
