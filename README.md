@@ -164,11 +164,10 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in a clean clone of commit `ba72ea1` (with an empty HOME, at low
-priority beside E11's detailed route); the commits after it change only
-the post-route repair's sourcing of `flow/skua_apm/footprint.tcl` (which
-CI does not run), the README, `doc/integration.rst`, `runs/` and
-`signoff/pending`.
+steps in clean clones, with an empty HOME, of commit `ba72ea1` (E11's
+flow) and of `68614a9`, which has every flow, constraint and test file of
+the latest commit; the commits after `68614a9` change only the README,
+`doc/integration.rst`, `runs/` and `signoff/pending`.
 
 ## Layout of the repository
 
