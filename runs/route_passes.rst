@@ -677,3 +677,12 @@ Sign-off's routing check and layout trace found none of the router's own
 353 windows were not checked by the deck. The markers stand on wires that
 the repair did not touch; R13r's, 3,446 of them, stood mostly at the
 clock tree's drivers, whose nets then carried the non-default rule.
+
+A threshold voltage pass tried on R17r after its sign-off, in a session of
+its own (not part of the flow): R17r's final database with sign-off's SS
+and FF parasitics read per corner and the functional constraints gave
+-10.86 ps setup and -0.14 ps hold before any change, as sign-off did;
+``repair_timing -setup -sequence vt_swap -setup_margin 10`` then resized
+24 cells (21 swaps, 3 larger) and reached -8.34 ps, TNS -54.3 ps. Most
+cells of the worst paths already are SLVT, so the rest needs sizing or
+buffers in the lanes' select trees, and with them a detailed route.
