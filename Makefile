@@ -147,29 +147,50 @@ finish: route
 	TMPDIR=/tmp $(ORFS) finish
 
 # picture of the final database with its signal wires
-# post-route repair on the detailed route, as a flow variant of its own: extraction in a session of
-# its own, the drivers of clock pins over the clock slew bound at TT (flow/clock_slew.tcl), then a bounded repair, legalization and detailed routing of the changed nets alone
-# (flow/skua_apm/repair_route.tcl), then the flow's fill, final report and GDS on the result
+# post-route repair on the detailed route, as a flow variant of its own, in two rounds. each round
+# extracts its input in a session of its own, lists the drivers of clock pins over the clock slew
+# bound at TT (flow/clock_slew.tcl) and the registers whose clock comes too early
+# (flow/clock_early.tcl), then repairs within its bounds, legalizes and routes only the changed nets
+# in detail (flow/skua_apm/repair_route.tcl). the first round works on the flow's route, with its
+# remaining violations; the second on the first round's result, whose changed nets the first
+# round could only estimate from placement (R17r, one round: +10.8 ps of setup in the round's own
+# timing, -10.9 ps at sign-off). the flow's fill, final report and GDS then run on the second.
 REPAIR := build/flow/results/asap7/skua_apm/repair
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair
+REPAIR_LOGS := build/flow/logs/asap7/skua_apm
+
+# one round's inputs: $(1) the database, $(2) its results folder, $(3) the log folder, $(4) the
+# round's name
+repair_lists = \
+	set -o pipefail; SLEW_ODB=$(2)/$(1) SLEW_SPEF=$(2)/5_4_$(4)_routed.spef SLEW_DRIVERS=$(2)/5_4_$(4)_clock_drivers.txt \
+	  openroad -exit -no_init -threads $(CORES) flow/clock_slew.tcl | tee $(3)/5_4_$(4)_clock_slew.log; \
+	EARLY_ODB=$(2)/$(1) EARLY_SPEF=$(2)/5_4_$(4)_routed.spef EARLY_FILE=$(2)/5_4_$(4)_early.txt \
+	  openroad -exit -no_init -threads $(CORES) flow/clock_early.tcl | tee $(3)/5_4_$(4)_clock_early.log
 
 repair: route
 	bash flow/stale_stages.sh $(ORFS)
 	$(MAKE) $(REPAIR)/6_final.gds
 
 $(REPAIR)/6_final.gds: $(RESULTS)/5_2_route.odb
-	mkdir -p $(REPAIR)
+	mkdir -p $(REPAIR) $(REPAIR_LOGS)/repair
 	TMPDIR=/tmp $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract \
 	  EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_repair_routed.spef
-	set -o pipefail; SLEW_ODB=$(RESULTS)/5_2_route.odb SLEW_SPEF=$(RESULTS)/5_4_repair_routed.spef \
-	  SLEW_DRIVERS=$(RESULTS)/5_4_repair_clock_drivers.txt openroad -exit -no_init -threads $(CORES) flow/clock_slew.tcl \
-	  | tee build/flow/logs/asap7/skua_apm/base/5_4_repair_clock_slew.log
+	$(call repair_lists,5_2_route.odb,$(RESULTS),$(REPAIR_LOGS)/base,repair)
 	TMPDIR=/tmp $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl \
-	  RUN_LOG_NAME_STEM=5_4_repair REPAIR_SPEF=$(CURDIR)/$(RESULTS)/5_4_repair_routed.spef \
-	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(RESULTS)/5_4_repair_clock_drivers.txt \
+	  RUN_LOG_NAME_STEM=5_4_repair REPAIR_ROUND=1 REPAIR_INPUT=5_2_route.odb \
+	  REPAIR_SPEF=$(CURDIR)/$(RESULTS)/5_4_repair_routed.spef \
+	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(RESULTS)/5_4_repair_clock_drivers.txt REPAIR_EARLY=$(CURDIR)/$(RESULTS)/5_4_repair_early.txt \
 	  REPAIR_DRC_REPORT=$(CURDIR)/build/flow/reports/asap7/skua_apm/base/5_route_drc.rpt \
-	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route.odb
+	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round1.odb
 	cp $(RESULTS)/5_1_grt.sdc $(REPAIR)/5_1_grt.sdc
+	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair2_extract \
+	  EXTRACT_ODB=5_2_route_round1.odb EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair2_routed.spef
+	$(call repair_lists,5_2_route_round1.odb,$(REPAIR),$(REPAIR_LOGS)/repair,repair2)
+	TMPDIR=/tmp $(REPAIR_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl \
+	  RUN_LOG_NAME_STEM=5_4_repair2 REPAIR_ROUND=2 REPAIR_INPUT=5_2_route_round1.odb \
+	  REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair2_routed.spef \
+	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(REPAIR)/5_4_repair2_clock_drivers.txt REPAIR_EARLY=$(CURDIR)/$(REPAIR)/5_4_repair2_early.txt \
+	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # hand-off files that the sign-off configuration names, from the post-route repair (FINAL=repair,

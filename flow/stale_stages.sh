@@ -19,7 +19,7 @@ declare -A inputs=(
   [route]="$block/rc.tcl $block/global_route.tcl $block/global_route_repair.tcl"
   [droute]="$block/route.mk"
   [finish]="$block/final.tcl"
-  [repair]="$block/repair.mk $block/repair_extract.tcl $block/repair_route.tcl $block/post_route.tcl $block/footprint.tcl flow/clock_slew.tcl"
+  [repair]="$block/repair.mk $block/repair_extract.tcl $block/repair_route.tcl $block/post_route.tcl $block/footprint.tcl flow/clock_slew.tcl flow/clock_early.tcl"
 )
 stages="synth floorplan place cts route droute finish repair"
 

@@ -1,18 +1,23 @@
-# post-route repair on the detailed route
-# reads 5_2_route.odb with extracted parasitics at both corners, moves the clock drivers of pins over
-# the clock slew bound at TT, buffers the ports that meet a cell other than a buffer, repairs slew,
-# setup and hold within a bounded number of changes, legalizes only the new, resized and moved
-# cells, routes again only the nets whose pins changed or moved, and writes
-# REPAIR_ODB. the flow's fill and final steps then run on it.
+# post-route repair on the detailed route, one round
+# reads REPAIR_INPUT (a routed database in the results folder) with extracted parasitics at both
+# corners, splits nets of very many loads, moves the clock drivers of pins over the clock slew bound
+# at TT, buffers the ports that meet a cell other than a buffer, delays the early registers' clocks,
+# repairs slew, setup and hold within a bounded number of changes, legalizes only the new, resized
+# and moved cells, routes again only the nets whose pins changed or moved, and writes REPAIR_ODB.
+# the flow's fill and final steps then run on the last round's result.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/post_route.tcl
 source $::env(BLOCK_DIR)/footprint.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(REPAIR_INPUT) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_DIR)/final.tcl
 
 set block [ord::get_db_block]
+# names of the cells and nets that a round adds; the first round's names stand as R17r gave them
+set round $::env(REPAIR_ROUND)
+set tag [expr {$round == 1 ? "repair" : "repair$round"}]
+puts "repair: round $round on $::env(REPAIR_INPUT)"
 
 # each net's pins, each cell's master and place, and each wire's encoding, before the edits
 proc wire_signature {net} {
@@ -88,8 +93,8 @@ foreach net [$block getNets] {
   }
   set order [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
   set east [lmap entry [lrange $order [expr {[llength $order] / 2}] end] {lindex $entry 0}]
-  set copy [odb::dbInst_create $block $master repair_split_buf_$split_nets]
-  set copy_net [odb::dbNet_create $block repair_split_net_$split_nets]
+  set copy [odb::dbInst_create $block $master ${tag}_split_buf_$split_nets]
+  set copy_net [odb::dbNet_create $block ${tag}_split_net_$split_nets]
   [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
   [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
   set xs {}
@@ -205,11 +210,51 @@ foreach bterm [$block getBTerms] {
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name repair_port_buf_$port_buffers -net_name repair_port_net_$port_buffers
+    -buffer_name ${tag}_port_buf_$port_buffers -net_name ${tag}_port_net_$port_buffers
   puts "repair: port buffer on [$bterm getName]"
   incr port_buffers
 }
 puts "repair: $port_buffers port buffers"
+
+# early registers
+# REPAIR_EARLY lists, for each clock net, the register clock pins on it that core_clk reaches more
+# than EARLY_BOUND_PS before the mean arrival at SS, as flow/clock_early.tcl finds them on the routed
+# database. sign-off bounds every register on a port path to 58.8 ps from the mean. those pins get
+# one buffer of the tree's own cell between them and their clock net, next to their centre, which
+# adds the delay of one tree level (about 25 ps at SS). on R17r's database 70 registers on six
+# clock nets were more than 50 ps early (lane 2's offer_av registers, 73 ps, and two leaves of the
+# receive check, 60 ps), and the latest register was 58 ps late, so one level keeps them all inside
+# the bound. timing around them is repaired below.
+set early_buffers 0
+if {[env_var_exists_and_non_empty REPAIR_EARLY]} {
+  set file [open $::env(REPAIR_EARLY)]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    set pins [lrange $line 1 end]
+    set xs {}
+    set ys {}
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        utl::error FLW 917 "repair: no clock pin $name in the database"
+      }
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name ${tag}_clock_delay_$early_buffers -net_name ${tag}_clock_delay_net_$early_buffers
+    puts [format "repair: clock delay buffer on %d early pins of %s at (%.1f, %.1f) um" [llength $pins] [lindex $line 0] $x $y]
+    incr early_buffers
+  }
+}
+puts "repair: $early_buffers clock delay buffers for early registers"
 
 
 # cells at supply shorts
