@@ -42,8 +42,9 @@ eco-bench: eco-rtl
 
 # physical ECO as flow variant eco: the patched RTL synthesized with the flow's own settings, an
 # extraction of the base revision's routed database in a session of its own, then
-# flow/skua_apm/eco.tcl on a copy of that database, then the flow's fill, final report and GDS.
-# the base database is only read.
+# flow/skua_apm/eco.tcl on a copy of that database, which patches, repairs by size and threshold
+# voltage, and routes the changed nets; then a repair round on its extraction, the count of cells
+# against the budget, and the flow's fill, final report and GDS. the base database is only read.
 ECO_WORK ?= $(CURDIR)/build/flow
 ECO_RESULTS = $(ECO_WORK)/results/asap7/skua_apm/eco
 ECO_HANDOFF ?= build/skua_apm_eco
@@ -57,7 +58,14 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 ECO_VERILOG = $(CURDIR)/$(ECO_TREE)/rtl/skua_apm_pkg.sv $$(ls $(CURDIR)/$(ECO_TREE)/rtl/*.sv | grep -v _pkg.sv | sort | tr '\n' ' ')
 
 # cells that the revision may add or move, and the setup slack in ps that its repair leaves
-ECO_SETTINGS = ECO_MAX_CELLS=200 ECO_SETUP_MARGIN=0
+ECO_MAX_CELLS = 200
+ECO_SETTINGS = ECO_MAX_CELLS=$(ECO_MAX_CELLS) ECO_SETUP_MARGIN=0
+# the round after the ECO's detailed route (flow/skua_apm/repair_route.tcl, as the base revision's
+# second round) repairs slew, setup and hold on the extracted database. it touches no clock net, and
+# each of its setup and hold repairs may add 0.05% of the cells (28): with the patch's 114 cells in
+# E11, the two stay within the budget. flow/eco_cells.tcl then counts the cells added and moved
+# against the base and fails above the budget.
+ECO_ROUND_SETTINGS = REPAIR_BUFFER_PERCENT=0.05
 
 .PHONY: eco eco-layout
 
@@ -76,8 +84,16 @@ eco-layout:
 	  ECO_SYNTH_NETLIST=$(ECO_RESULTS)/eco_synth.tsv
 	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(ECO_RESULTS)/5_0_eco_base.spef ECO_SYNTH_NETLIST=$(ECO_RESULTS)/eco_synth.tsv \
-	  ECO_ODB=$(ECO_RESULTS)/5_2_route.odb $(ECO_SETTINGS)
-	test -f $(ECO_RESULTS)/5_2_route.odb
+	  ECO_ODB=$(ECO_RESULTS)/5_2_route_eco1.odb $(ECO_SETTINGS)
+	test -f $(ECO_RESULTS)/5_2_route_eco1.odb
+	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_eco2_extract \
+	  EXTRACT_ODB=5_2_route_eco1.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco2_routed.spef
+	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl RUN_LOG_NAME_STEM=5_4_eco2 \
+	  REPAIR_ROUND=2 REPAIR_INPUT=5_2_route_eco1.odb REPAIR_SPEF=$(ECO_RESULTS)/5_4_eco2_routed.spef \
+	  REPAIR_DRC_REPORT=$(ECO_WORK)/reports/asap7/skua_apm/eco/5_4_eco_drc.rpt \
+	  REPAIR_ODB=$(ECO_RESULTS)/5_2_route.odb $(ECO_ROUND_SETTINGS)
+	CELLS_BASE=$(ECO_BASE) CELLS_ECO=$(ECO_RESULTS)/5_2_route.odb CELLS_MAX=$(ECO_MAX_CELLS) \
+	  openroad -exit -no_init flow/eco_cells.tcl
 	TMPDIR=/tmp $(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_HANDOFF)/synth.v
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_HANDOFF)/final.odb

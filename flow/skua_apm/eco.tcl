@@ -206,6 +206,9 @@ proc eco_legalize {} {
       lappend locked $inst
     } elseif {![info exists ::old_cell([$inst getName])]} {
       $inst setPlacementStatus PLACED
+      # a site free on either side of each new cell: in E9 and E11 the new gates stood side by side
+      # beside the arbiters, and every routing violation of the revision lay among them
+      dpl::set_padding_inst $inst 1 1
     }
   }
   detailed_placement
@@ -497,36 +500,10 @@ if {![design_is_routed]} {
   utl::error FLW 924 "eco: the design has unrouted nets"
 }
 
-# fill back where the new cells left it free
-set new_boxes {}
-foreach name [array names changed_cell] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    lappend new_boxes [$inst getBBox]
-  }
-}
-set restored 0
-foreach entry $removed_fill {
-  lassign $entry name master location orient
-  set fill [odb::dbInst_create $block [$db findMaster $master] $name]
-  $fill setOrient $orient
-  $fill setLocation {*}$location
-  set box [$fill getBBox]
-  set free 1
-  foreach other $new_boxes {
-    if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] && [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]} {
-      set free 0
-      break
-    }
-  }
-  if {$free} {
-    $fill setPlacementStatus FIRM
-    incr restored
-  } else {
-    odb::dbInst_destroy $fill
-  }
-}
-puts "eco: $restored of [llength $removed_fill] fill cells put back"
+# the fill stays out: the post-route round that follows places its own cells, and the flow's fill
+# step then fills every free site
+puts "eco: [llength $removed_fill] fill cells left out for the flow's fill step"
+remove_fillers
 
 write_db $::env(ECO_ODB)
 
