@@ -41,7 +41,8 @@ eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
 # physical ECO as flow variant eco: the patched RTL synthesized with the flow's own settings, an
-# extraction of the base revision's routed database in a session of its own, then
+# extraction of the base revision's routed database in a session of its own, the functional
+# constraints on its tree at SS (round_sdc, below), then
 # flow/skua_apm/eco.tcl on a copy of that database, which patches, repairs by size and threshold
 # voltage, and routes the changed nets; then a repair round on its extraction, the count of cells
 # against the budget, and the flow's fill, final report and GDS. the base database is only read.
@@ -60,12 +61,25 @@ ECO_VERILOG = $(CURDIR)/$(ECO_TREE)/rtl/skua_apm_pkg.sv $$(ls $(CURDIR)/$(ECO_TR
 # cells that the revision may add or move, and the setup slack in ps that its repair leaves
 ECO_MAX_CELLS = 200
 ECO_SETTINGS = ECO_MAX_CELLS=$(ECO_MAX_CELLS) ECO_SETUP_MARGIN=0
-# the round after the ECO's detailed route (flow/skua_apm/repair_route.tcl, as the base revision's
-# second round) repairs slew, setup and hold on the extracted database. it touches no clock net, and
-# each of its setup and hold repairs may add 0.05% of the cells (28): with the patch's 114 cells in
-# E11, the two stay within the budget. flow/eco_cells.tcl then counts the cells added and moved
-# against the base and fails above the budget.
-ECO_ROUND_SETTINGS = REPAIR_BUFFER_PERCENT=0.05
+# two rounds after the ECO's detailed route (flow/skua_apm/repair_route.tcl, as the base revision's
+# last two) repair slew, setup and hold on the extracted database, the first at SS alone with the
+# nets of the route's remaining violations, the second at FF alone. they touch no clock net, and
+# each setup and hold repair may add 0.04% of the cells (22): with the patch's 114 cells in E11,
+# the three repairs stay within the budget. flow/eco_cells.tcl then counts the cells added, moved
+# and removed against the base and fails above the budget. the rounds are named eco2 and eco3, so
+# that the cells they add are named apart from the base's repair rounds.
+ECO_ROUND_SETTINGS = REPAIR_BUFFER_PERCENT=0.04
+
+# $(1) the round, $(2) its input, $(3) its output, $(4) the corner it times, $(5) more settings,
+# $(6) the corner of its constraints (round_sdc)
+define eco_round
+	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
+	  EXTRACT_ODB=$(2) EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco$(1)_routed.spef
+	$(call round_sdc,$(ECO_RESULTS)/$(2),$(ECO_RESULTS)/5_4_eco$(1)_routed.spef,$(ECO_RESULTS)/5_1_grt.sdc,$(6))
+	TMPDIR=/tmp $(ECO_ORFS) CORNERS="$(4)" run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl RUN_LOG_NAME_STEM=5_4_eco$(1) \
+	  REPAIR_ROUND=_eco$(1) REPAIR_INPUT=$(2) REPAIR_SPEF=$(ECO_RESULTS)/5_4_eco$(1)_routed.spef \
+	  REPAIR_ODB=$(ECO_RESULTS)/$(3) $(ECO_ROUND_SETTINGS) $(5)
+endef
 
 .PHONY: eco eco-layout
 
@@ -80,18 +94,15 @@ eco-layout:
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_1_grt.sdc
 	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  EXTRACT_ODB=5_0_eco_base.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_0_eco_base.spef
+	$(call round_sdc,$(ECO_RESULTS)/5_0_eco_base.odb,$(ECO_RESULTS)/5_0_eco_base.spef,$(ECO_RESULTS)/5_1_grt.sdc,SS)
 	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/eco_synth.tcl RUN_LOG_NAME_STEM=5_4_eco_synth \
 	  ECO_SYNTH_NETLIST=$(ECO_RESULTS)/eco_synth.tsv
 	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF=$(ECO_RESULTS)/5_0_eco_base.spef ECO_SYNTH_NETLIST=$(ECO_RESULTS)/eco_synth.tsv \
 	  ECO_ODB=$(ECO_RESULTS)/5_2_route_eco1.odb $(ECO_SETTINGS)
 	test -f $(ECO_RESULTS)/5_2_route_eco1.odb
-	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_eco2_extract \
-	  EXTRACT_ODB=5_2_route_eco1.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco2_routed.spef
-	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl RUN_LOG_NAME_STEM=5_4_eco2 \
-	  REPAIR_ROUND=2 REPAIR_INPUT=5_2_route_eco1.odb REPAIR_SPEF=$(ECO_RESULTS)/5_4_eco2_routed.spef \
-	  REPAIR_DRC_REPORT=$(ECO_WORK)/reports/asap7/skua_apm/eco/5_4_eco_drc.rpt \
-	  REPAIR_ODB=$(ECO_RESULTS)/5_2_route.odb $(ECO_ROUND_SETTINGS)
+	$(call eco_round,2,5_2_route_eco1.odb,5_2_route_eco2.odb,slow,REPAIR_DRC_REPORT=$(ECO_WORK)/reports/asap7/skua_apm/eco/5_4_eco_drc.rpt,SS)
+	$(call eco_round,3,5_2_route_eco2.odb,5_2_route.odb,fast,,FF)
 	CELLS_BASE=$(ECO_BASE) CELLS_ECO=$(ECO_RESULTS)/5_2_route.odb CELLS_MAX=$(ECO_MAX_CELLS) \
 	  openroad -exit -no_init flow/eco_cells.tcl
 	TMPDIR=/tmp $(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
@@ -163,14 +174,19 @@ finish: route
 	TMPDIR=/tmp $(ORFS) finish
 
 # picture of the final database with its signal wires
-# post-route repair on the detailed route, as a flow variant of its own, in two rounds. each round
+# post-route repair on the detailed route, as a flow variant of its own, in four rounds. each round
 # extracts its input in a session of its own, lists the drivers of clock pins over the clock slew
 # bound at TT (flow/clock_slew.tcl) and the registers whose clock comes too early
 # (flow/clock_early.tcl), then repairs within its bounds, legalizes and routes only the changed nets
 # in detail (flow/skua_apm/repair_route.tcl). the first round works on the flow's route, with its
-# remaining violations; the second on the first round's result, whose changed nets the first
-# round could only estimate from placement (R17r, one round: +10.8 ps of setup in the round's own
-# timing, -10.9 ps at sign-off). the flow's fill, final report and GDS then run on the second.
+# remaining violations; each later one on the round before, whose changed nets that round could
+# only estimate from placement (R17r, one round: +10.8 ps of setup in the round's own timing, -10.9
+# ps at sign-off). the first two rounds time both corners in one session; the third times SS alone
+# and the fourth FF alone, as sign-off does, since the port budgets count from the mean clock
+# arrival, which a session of two corners takes from another register (R18 after two rounds: -0.46
+# ps and +1.0 ps hold by the flow's final report, -3.40 ps at SS and +0.01 ps hold at FF in
+# sessions of one corner, which give R17r's sign-off figures). the flow's fill, final report and
+# GDS then run on the fourth.
 REPAIR := build/flow/results/asap7/skua_apm/repair
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair
 REPAIR_LOGS := build/flow/logs/asap7/skua_apm
@@ -183,11 +199,38 @@ repair_lists = \
 	EARLY_ODB=$(2)/$(1) EARLY_SPEF=$(2)/5_4_$(4)_routed.spef EARLY_FILE=$(2)/5_4_$(4)_early.txt \
 	  openroad -exit -no_init -threads $(CORES) flow/clock_early.tcl | tee $(3)/5_4_$(4)_clock_early.log
 
+# the functional constraints on the tree as a round finds it, at one corner ($(4)), in place of the
+# flow's, whose port budgets count from the register that stood nearest the mean clock arrival at
+# global route: $(1) the database, $(2) its parasitics, $(3) the file to write
+round_sdc = VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_SDC=constraints/skua_apm_func.sdc VIEW_CORNERS=$(4) VIEW_OUT=$(3) \
+	  openroad -exit -no_init -threads $(CORES) flow/write_constraints.tcl
+
+# a later round on the repair variant: $(1) the round, $(2) its input, $(3) its output, $(4) the
+# corners it times, $(5) the corner of its constraints, for a round of one corner
+define repair_round
+	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair$(1)_extract \
+	  EXTRACT_ODB=$(2) EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_routed.spef
+	$(call repair_lists,$(2),$(REPAIR),$(REPAIR_LOGS)/repair,repair$(1))
+	$(if $(5),$(call round_sdc,$(REPAIR)/$(2),$(REPAIR)/5_4_repair$(1)_routed.spef,$(REPAIR)/5_1_grt.sdc,$(5)))
+	TMPDIR=/tmp $(REPAIR_ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS="$(4)" run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl \
+	  RUN_LOG_NAME_STEM=5_4_repair$(1) REPAIR_ROUND=$(1) REPAIR_INPUT=$(2) \
+	  REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_routed.spef \
+	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_clock_drivers.txt REPAIR_EARLY=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_early.txt \
+	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/$(3)
+endef
+
 repair: route
 	bash flow/stale_stages.sh $(ORFS)
 	$(MAKE) $(REPAIR)/6_final.gds
 
-$(REPAIR)/6_final.gds: $(RESULTS)/5_2_route.odb
+# the last two rounds, one corner each, then the flow's fill, final report and GDS
+$(REPAIR)/6_final.gds: $(REPAIR)/5_2_route_round2.odb
+	$(call repair_round,3,5_2_route_round2.odb,5_2_route_round3.odb,slow,SS)
+	$(call repair_round,4,5_2_route_round3.odb,5_2_route.odb,fast,FF)
+	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# the first two rounds, on both corners
+$(REPAIR)/5_2_route_round2.odb: $(RESULTS)/5_2_route.odb
 	mkdir -p $(REPAIR) $(REPAIR_LOGS)/repair
 	TMPDIR=/tmp $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair_extract \
 	  EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$(CURDIR)/$(RESULTS)/5_4_repair_routed.spef
@@ -199,15 +242,7 @@ $(REPAIR)/6_final.gds: $(RESULTS)/5_2_route.odb
 	  REPAIR_DRC_REPORT=$(CURDIR)/build/flow/reports/asap7/skua_apm/base/5_route_drc.rpt \
 	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round1.odb
 	cp $(RESULTS)/5_1_grt.sdc $(REPAIR)/5_1_grt.sdc
-	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair2_extract \
-	  EXTRACT_ODB=5_2_route_round1.odb EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair2_routed.spef
-	$(call repair_lists,5_2_route_round1.odb,$(REPAIR),$(REPAIR_LOGS)/repair,repair2)
-	TMPDIR=/tmp $(REPAIR_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_route.tcl \
-	  RUN_LOG_NAME_STEM=5_4_repair2 REPAIR_ROUND=2 REPAIR_INPUT=5_2_route_round1.odb \
-	  REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair2_routed.spef \
-	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(REPAIR)/5_4_repair2_clock_drivers.txt REPAIR_EARLY=$(CURDIR)/$(REPAIR)/5_4_repair2_early.txt \
-	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route.odb
-	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call repair_round,2,5_2_route_round1.odb,5_2_route_round2.odb,slow fast,)
 
 # hand-off files that the sign-off configuration names, from the post-route repair (FINAL=repair,
 # the default since R17r) or from the flow's final stage (FINAL=base)
