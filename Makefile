@@ -62,8 +62,9 @@ ECO_VERILOG = $(CURDIR)/$(ECO_TREE)/rtl/skua_apm_pkg.sv $$(ls $(CURDIR)/$(ECO_TR
 ECO_MAX_CELLS = 200
 ECO_SETTINGS = ECO_MAX_CELLS=$(ECO_MAX_CELLS) ECO_SETUP_MARGIN=0
 # two rounds after the ECO's detailed route (flow/skua_apm/repair_route.tcl, as the base revision's
-# last two) repair slew, setup and hold on the extracted database, the first at SS alone with the
-# nets of the route's remaining violations, the second at FF alone. they touch no clock net, and
+# third and fourth) repair slew, setup and hold on the extracted database, the first at SS alone
+# with the nets of the route's remaining violations, the second at FF alone; a threshold voltage
+# round at SS (flow/skua_apm/repair_vt.tcl) follows, as in the base revision. they touch no clock net, and
 # each setup and hold repair may add 0.04% of the cells (22): with the patch's 114 cells in E11,
 # the three repairs stay within the budget. flow/eco_cells.tcl then counts the cells added, moved
 # and removed against the base and fails above the budget. the rounds are named eco2 and eco3, so
@@ -102,7 +103,13 @@ eco-layout:
 	  ECO_ODB=$(ECO_RESULTS)/5_2_route_eco1.odb $(ECO_SETTINGS)
 	test -f $(ECO_RESULTS)/5_2_route_eco1.odb
 	$(call eco_round,2,5_2_route_eco1.odb,5_2_route_eco2.odb,slow,REPAIR_DRC_REPORT=$(ECO_WORK)/reports/asap7/skua_apm/eco/5_4_eco_drc.rpt,SS)
-	$(call eco_round,3,5_2_route_eco2.odb,5_2_route.odb,fast,,FF)
+	$(call eco_round,3,5_2_route_eco2.odb,5_2_route_eco3.odb,fast,,FF)
+	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_eco4_extract \
+	  EXTRACT_ODB=5_2_route_eco3.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco4_routed.spef
+	$(call round_sdc,$(ECO_RESULTS)/5_2_route_eco3.odb,$(ECO_RESULTS)/5_4_eco4_routed.spef,$(ECO_RESULTS)/5_1_grt.sdc,SS)
+	TMPDIR=/tmp $(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_eco4 \
+	  REPAIR_INPUT=5_2_route_eco3.odb REPAIR_SPEF=$(ECO_RESULTS)/5_4_eco4_routed.spef REPAIR_VT_MARGIN=5 \
+	  REPAIR_ODB=$(ECO_RESULTS)/5_2_route.odb
 	CELLS_BASE=$(ECO_BASE) CELLS_ECO=$(ECO_RESULTS)/5_2_route.odb CELLS_MAX=$(ECO_MAX_CELLS) \
 	  openroad -exit -no_init flow/eco_cells.tcl
 	TMPDIR=/tmp $(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
@@ -174,7 +181,7 @@ finish: route
 	TMPDIR=/tmp $(ORFS) finish
 
 # picture of the final database with its signal wires
-# post-route repair on the detailed route, as a flow variant of its own, in four rounds. each round
+# post-route repair on the detailed route, as a flow variant of its own, in five rounds. each round
 # extracts its input in a session of its own, lists the drivers of clock pins over the clock slew
 # bound at TT (flow/clock_slew.tcl) and the registers whose clock comes too early
 # (flow/clock_early.tcl), then repairs within its bounds, legalizes and routes only the changed nets
@@ -182,11 +189,16 @@ finish: route
 # remaining violations; each later one on the round before, whose changed nets that round could
 # only estimate from placement (R17r, one round: +10.8 ps of setup in the round's own timing, -10.9
 # ps at sign-off). the first two rounds time both corners in one session; the third times SS alone
-# and the fourth FF alone, as sign-off does, since the port budgets count from the mean clock
-# arrival, which a session of two corners takes from another register (R18 after two rounds: -0.46
-# ps and +1.0 ps hold by the flow's final report, -3.40 ps at SS and +0.01 ps hold at FF in
-# sessions of one corner, which give R17r's sign-off figures). the flow's fill, final report and
-# GDS then run on the fourth.
+# and the fourth FF alone, as sign-off does, each on the functional constraints written on its
+# input's tree at its corner: the flow's own count every port budget from the register that stood
+# nearest the mean clock arrival at global route (R18 after two rounds: -0.46 ps and +1.0 ps hold
+# by the flow's final report, -3.40 ps at SS and +0.01 ps hold at FF in sessions of one corner on
+# the functional constraints, which give R17r's sign-off figures). a fifth round at SS then swaps
+# threshold voltages alone, which keeps every wire, so that its timing is the extracted one: a
+# round that resizes or buffers judges those nets from placement, and their routes come out slower
+# (R18's third round: +11.0 ps estimated, -0.21 ps once routed; a fifth round of the same kind with
+# 20 ps of margin read +20.1 ps and gave -21.0 ps). the flow's fill, final report and GDS then run
+# on the fifth.
 REPAIR := build/flow/results/asap7/skua_apm/repair
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair
 REPAIR_LOGS := build/flow/logs/asap7/skua_apm
@@ -206,7 +218,7 @@ round_sdc = VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_SDC=constraints/skua_apm_func.sdc 
 	  openroad -exit -no_init -threads $(CORES) flow/write_constraints.tcl
 
 # a later round on the repair variant: $(1) the round, $(2) its input, $(3) its output, $(4) the
-# corners it times, $(5) the corner of its constraints, for a round of one corner
+# corners it times, $(5) the corner of its constraints, for a round of one corner, $(6) more settings
 define repair_round
 	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair$(1)_extract \
 	  EXTRACT_ODB=$(2) EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_routed.spef
@@ -216,18 +228,34 @@ define repair_round
 	  RUN_LOG_NAME_STEM=5_4_repair$(1) REPAIR_ROUND=$(1) REPAIR_INPUT=$(2) \
 	  REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_routed.spef \
 	  REPAIR_CLOCK_DRIVERS=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_clock_drivers.txt REPAIR_EARLY=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_early.txt \
-	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/$(3)
+	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/$(3) $(6)
 endef
 
 repair: route
 	bash flow/stale_stages.sh $(ORFS)
 	$(MAKE) $(REPAIR)/6_final.gds
 
-# the last two rounds, one corner each, then the flow's fill, final report and GDS
-$(REPAIR)/6_final.gds: $(REPAIR)/5_2_route_round2.odb
-	$(call repair_round,3,5_2_route_round2.odb,5_2_route_round3.odb,slow,SS)
-	$(call repair_round,4,5_2_route_round3.odb,5_2_route.odb,fast,FF)
+# the flow's fill, final report and GDS on the last round
+$(REPAIR)/6_final.gds: $(REPAIR)/5_2_route.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# the threshold voltage round at SS (flow/skua_apm/repair_vt.tcl), on the fourth round's
+# extraction and the constraints on its tree, with no route
+$(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round4.odb
+	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair5_extract \
+	  EXTRACT_ODB=5_2_route_round4.odb EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair5_routed.spef
+	$(call round_sdc,$(REPAIR)/5_2_route_round4.odb,$(REPAIR)/5_4_repair5_routed.spef,$(REPAIR)/5_1_grt.sdc,SS)
+	TMPDIR=/tmp $(REPAIR_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_repair5 \
+	  REPAIR_INPUT=5_2_route_round4.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair5_routed.spef REPAIR_VT_MARGIN=5 \
+	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route.odb
+
+# the rounds of one corner
+
+$(REPAIR)/5_2_route_round4.odb: $(REPAIR)/5_2_route_round3.odb
+	$(call repair_round,4,5_2_route_round3.odb,5_2_route_round4.odb,fast,FF)
+
+$(REPAIR)/5_2_route_round3.odb: $(REPAIR)/5_2_route_round2.odb
+	$(call repair_round,3,5_2_route_round2.odb,5_2_route_round3.odb,slow,SS)
 
 # the first two rounds, on both corners
 $(REPAIR)/5_2_route_round2.odb: $(RESULTS)/5_2_route.odb

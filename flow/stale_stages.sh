@@ -20,8 +20,9 @@ declare -A inputs=(
   [droute]="$block/route.mk"
   [finish]="$block/final.tcl"
   [repair]="$block/repair.mk $block/repair_extract.tcl $block/repair_route.tcl $block/post_route.tcl $block/footprint.tcl flow/clock_slew.tcl flow/clock_early.tcl"
+  [repair_vt]="$block/repair_vt.tcl flow/write_constraints.tcl"
 )
-stages="synth floorplan place cts route droute finish repair"
+stages="synth floorplan place cts route droute finish repair repair_vt"
 
 # the configuration feeds every stage; the detailed route's own settings (route.mk) feed it alone
 common=$(sha1sum $block/config.mk | cut -d' ' -f1)
@@ -41,6 +42,10 @@ for stage in $stages; do
     elif [ "$stage" = repair ]; then
       # the post-route repair is a flow variant of its own
       rm -rf build/flow/results/asap7/skua_apm/repair
+    elif [ "$stage" = repair_vt ]; then
+      # its last round, on the rounds before it, and the final steps after it
+      rm -f build/flow/results/asap7/skua_apm/repair/5_2_route.odb build/flow/results/asap7/skua_apm/repair/5_3_fillcell.odb \
+        build/flow/results/asap7/skua_apm/repair/5_route.* build/flow/results/asap7/skua_apm/repair/6_*
     else
       "$@" "clean_$stage" > /dev/null
     fi

@@ -1,0 +1,98 @@
+# last round of the post-route repair: threshold voltage alone, at one corner
+# reads REPAIR_INPUT with extracted parasitics (REPAIR_SPEF) and the constraints written on its
+# tree, swaps cells to a faster threshold voltage of the same footprint until setup has
+# REPAIR_VT_MARGIN ps, gives the driver of each pin over its slew limit the fastest threshold
+# voltage of its footprint, and writes REPAIR_ODB. no cell changes its footprint or place, so every
+# wire stands and the timing here is the extracted one: a round that resizes or buffers judges the
+# nets it changes from placement, and R18's fifth round read +20.1 ps where the route then gave
+# -21.0 ps.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/post_route.tcl
+source $::env(BLOCK_DIR)/footprint.tcl
+load_design $::env(REPAIR_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(BLOCK_DIR)/final.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+array set old_master {}
+foreach inst [$block getInsts] {
+  set old_master([$inst getName]) [$inst getMaster]
+}
+
+# the stored routes are followed incrementally, since a swap marks its nets for the global router,
+# which stops on a database whose routes it did not load (signal 11 in addDirtyNet)
+global_route -start_incremental
+estimate_parasitics -placement
+read_corner_parasitics $::env(REPAIR_SPEF)
+report_post_route repair_vt "routed, before the threshold voltage round"
+
+# setup by threshold voltage alone
+repair_timing -setup -sequence vt_swap -setup_margin $::env(REPAIR_VT_MARGIN) -verbose
+
+# slew: the driver of a pin over its limit takes the fastest threshold voltage of its footprint
+# (the kit's L, R and SL flavours share their layouts). on R18's fourth round two loads of one
+# BUFx5 net of 20 loads and 38 fF of wire stood 0.5 and 1.1 ps over the 320 ps limit at SS, where
+# repair_design left them.
+# the pins over their limit, as the timer's own report lists them
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set over {}
+foreach line [split $report "\n"] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend over $name
+  }
+}
+puts "repair_vt: [llength $over] pins over their slew limit"
+set swapped_for_slew 0
+foreach name $over {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::error FLW 933 "repair_vt: no pin $name, as the slew report names it"
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base]} {
+    continue
+  }
+  set fastest [$db findMaster ${base}_ASAP7_75t_SL]
+  if {$fastest eq "NULL" || $fastest eq $master || [master_footprint $fastest] ne [master_footprint $master]} {
+    continue
+  }
+  if {[replace_cell [sta::find_instance [$inst getName]] [$fastest getName]]} {
+    puts "repair_vt: [$inst getName] [$master getName] to [$fastest getName] for the slew at $name"
+    incr swapped_for_slew
+  }
+}
+puts "repair_vt: $swapped_for_slew drivers swapped for slew"
+
+# every change keeps its footprint and place
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_master($name)]} {
+    utl::error FLW 930 "repair_vt: new cell $name"
+  }
+  if {$old_master($name) ne [$inst getMaster]} {
+    if {[master_footprint $old_master($name)] ne [master_footprint [$inst getMaster]]} {
+      utl::error FLW 931 "repair_vt: $name changed its footprint"
+    }
+    incr swaps
+  }
+}
+if {[llength [$block getInsts]] != [array size old_master]} {
+  utl::error FLW 932 "repair_vt: cells were removed"
+}
+puts "repair_vt: $swaps cells in another threshold voltage"
+
+# the swapped cells' nets get their global routes again; their wires stay as they are
+global_route -end_incremental -allow_congestion
+write_db $::env(REPAIR_ODB)
+report_post_route repair_vt "after the threshold voltage round, extracted"
