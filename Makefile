@@ -109,7 +109,9 @@ eco-layout:
 	$(call round_sdc,$(ECO_RESULTS)/5_2_route_eco3.odb,$(ECO_RESULTS)/5_4_eco4_routed.spef,$(ECO_RESULTS)/5_1_grt.sdc,SS)
 	TMPDIR=/tmp $(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_eco4 \
 	  REPAIR_INPUT=5_2_route_eco3.odb REPAIR_SPEF=$(ECO_RESULTS)/5_4_eco4_routed.spef REPAIR_VT_MARGIN=5 \
-	  REPAIR_ODB=$(ECO_RESULTS)/5_2_route.odb
+	  REPAIR_VT_SWAPS=$(ECO_RESULTS)/5_4_eco4_swaps.txt
+	VT_INPUT=$(ECO_RESULTS)/5_2_route_eco3.odb VT_SWAPS=$(ECO_RESULTS)/5_4_eco4_swaps.txt VT_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
+	  openroad -exit -no_init flow/skua_apm/repair_vt_apply.tcl
 	CELLS_BASE=$(ECO_BASE) CELLS_ECO=$(ECO_RESULTS)/5_2_route.odb CELLS_MAX=$(ECO_MAX_CELLS) \
 	  openroad -exit -no_init flow/eco_cells.tcl
 	TMPDIR=/tmp $(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
@@ -247,7 +249,9 @@ $(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round4.odb
 	$(call round_sdc,$(REPAIR)/5_2_route_round4.odb,$(REPAIR)/5_4_repair5_routed.spef,$(REPAIR)/5_1_grt.sdc,SS)
 	TMPDIR=/tmp $(REPAIR_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_repair5 \
 	  REPAIR_INPUT=5_2_route_round4.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair5_routed.spef REPAIR_VT_MARGIN=5 \
-	  REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route.odb
+	  REPAIR_VT_SWAPS=$(CURDIR)/$(REPAIR)/5_4_repair5_swaps.txt
+	set -o pipefail; VT_INPUT=$(REPAIR)/5_2_route_round4.odb VT_SWAPS=$(REPAIR)/5_4_repair5_swaps.txt VT_OUTPUT=$(REPAIR)/5_2_route.odb \
+	  openroad -exit -no_init flow/skua_apm/repair_vt_apply.tcl | tee $(REPAIR_LOGS)/repair/5_4_repair5_apply.log
 
 # the rounds of one corner
 

@@ -20,7 +20,7 @@ declare -A inputs=(
   [droute]="$block/route.mk"
   [finish]="$block/final.tcl"
   [repair]="$block/repair.mk $block/repair_extract.tcl $block/repair_route.tcl $block/post_route.tcl $block/footprint.tcl flow/clock_slew.tcl flow/clock_early.tcl"
-  [repair_vt]="$block/repair_vt.tcl flow/write_constraints.tcl"
+  [repair_vt]="$block/repair_vt.tcl $block/repair_vt_apply.tcl flow/write_constraints.tcl"
 )
 stages="synth floorplan place cts route droute finish repair repair_vt"
 

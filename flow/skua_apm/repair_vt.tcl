@@ -2,10 +2,11 @@
 # reads REPAIR_INPUT with extracted parasitics (REPAIR_SPEF) and the constraints written on its
 # tree, swaps cells to a faster threshold voltage of the same footprint until setup has
 # REPAIR_VT_MARGIN ps, gives the driver of each pin over its slew limit the fastest threshold
-# voltage of its footprint, and writes REPAIR_ODB. no cell changes its footprint or place, so every
-# wire stands and the timing here is the extracted one: a round that resizes or buffers judges the
-# nets it changes from placement, and R18's fifth round read +20.1 ps where the route then gave
-# -21.0 ps.
+# voltage of its footprint, and writes the swaps to REPAIR_VT_SWAPS, one cell and its new master a
+# line. flow/skua_apm/repair_vt_apply.tcl then makes them on the routed database. no cell changes
+# its footprint or place, so every wire stands and the timing here is the extracted one: a round
+# that resizes or buffers judges the nets it changes from placement, and R18's fifth round read
+# +20.1 ps where the route then gave -21.0 ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/post_route.tcl
@@ -21,8 +22,10 @@ foreach inst [$block getInsts] {
   set old_master([$inst getName]) [$inst getMaster]
 }
 
-# the stored routes are followed incrementally, since a swap marks its nets for the global router,
-# which stops on a database whose routes it did not load (signal 11 in addDirtyNet)
+# the stored routes are loaded, since a swap marks its nets for the global router, which stops on
+# a database whose routes it did not load (signal 11 in addDirtyNet). the resizer takes the wires of
+# the nets on the cells it swaps (R18's first run of this round wrote its database here and left
+# the 28 nets of its swapped cells open at sign-off), so this session only finds the swaps
 global_route -start_incremental
 estimate_parasitics -placement
 read_corner_parasitics $::env(REPAIR_SPEF)
@@ -74,7 +77,7 @@ foreach name $over {
 puts "repair_vt: $swapped_for_slew drivers swapped for slew"
 
 # every change keeps its footprint and place
-set swaps 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists old_master($name)]} {
@@ -84,15 +87,16 @@ foreach inst [$block getInsts] {
     if {[master_footprint $old_master($name)] ne [master_footprint [$inst getMaster]]} {
       utl::error FLW 931 "repair_vt: $name changed its footprint"
     }
-    incr swaps
+    lappend swaps [list $name [[$inst getMaster] getName]]
   }
 }
 if {[llength [$block getInsts]] != [array size old_master]} {
   utl::error FLW 932 "repair_vt: cells were removed"
 }
-puts "repair_vt: $swaps cells in another threshold voltage"
-
-# the swapped cells' nets get their global routes again; their wires stay as they are
-global_route -end_incremental -allow_congestion
-write_db $::env(REPAIR_ODB)
+set file [open $::env(REPAIR_VT_SWAPS) w]
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+puts "repair_vt: [llength $swaps] cells in another threshold voltage, in $::env(REPAIR_VT_SWAPS)"
 report_post_route repair_vt "after the threshold voltage round, extracted"
