@@ -119,7 +119,7 @@ and no capacitance. They are connected through the LEF's power pins.
 
 The models are abstracts for planning the parent's setup, and they are not
 the reference for the boundary. On run R5's routed database (the previous
-outline; the comparison has not been made again on R17r's or E11's views)
+outline; the comparison has not been made again on the views of later runs)
 a parent timed against them was compared with flat timing
 of the netlist and SPEF, both without driving cells and with 0 ps external
 delays on every functional port. The table gives the model's slack less the
@@ -359,11 +359,14 @@ neighbour register clocked at that mean arrival may therefore change its
 output at once, and the hold margin of the block's inputs is inside the
 block. The hold margin of the neighbours' inputs is the earliest change of a
 block output after the mean clock arrival at the FF corner. In the base
-revision's sign-off (run R17r) the block's input paths miss hold by 0.12 ps
-at FF on one input (``s_axi_awvalid``, listed in ``signoff/pending``) and
-meet it at SS and TT, and the outputs' hold slack against their budgets is
+revision's sign-off (run R18r) hold is met on every path at every corner,
+the worst by 3.22 ps at FF, 4.96 ps at TT and 5.38 ps at SS, so each input
+path keeps at least that margin, and the outputs' hold slack against their
+budgets is 35.8 ps at FF. Run R17r, before the last repair rounds, missed
+hold by 0.12 ps at FF on one input (``s_axi_awvalid``), and its outputs had
 35.3 ps at FF (``u_tx0.data_qpn[2]`` to ``scan_out[1]``), 53.1 ps at TT and
-77.9 ps at SS. Hold across the
+77.9 ps at SS. The ECO revision's last sign-off (run E11, on R17r's
+database) missed hold at that same input by 0.1 ps at FF. Hold across the
 boundary is judged in flat timing with each revision's netlist and SPEF,
 because the Liberty models overstate the earliest clock-to-output (Hand-off
 views).

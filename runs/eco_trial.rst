@@ -291,3 +291,25 @@ scan enable nets were repaired. The setup miss is the patch's five gate
 levels (about 300 ps) on the walker request into the lane write grants,
 which the stage's sizing and threshold voltage swaps within the cell budget
 did not recover.
+
+E12: the ECO on R18r's database, not ended
+------------------------------------------
+
+``make eco`` at commit ``49a2323`` on R18r's hand-off database: the ECO
+stage of E11 with the changes of ``3b03ffc`` to ``49a2323`` (a free site
+each side of every new cell at legalization, fill taken out before the
+stage writes its database, repair rounds at SS and at FF on the routed
+ECO's extraction and a last threshold voltage round, and
+``flow/eco_cells.tcl``, the count of cells against the budget). The
+stage's own timing before its route::
+
+  repair rounds: -84.4, -41.5 and -33.4 ps
+  113 cells added, 1 moved, 117 resized (held cells by threshold voltage and size)
+  204 nets to route again
+
+Its detailed route was held (SIGSTOP) while R18r's sign-off ran, so that
+the two would not exceed the machine's memory together, and went on
+afterwards; the machine was then shut down before the route ended. E12 has
+no routed or signed-off figure, and its logs and databases went with the
+machine. The ECO revision's figures in the README and ``signoff/pending``
+stay E11's.

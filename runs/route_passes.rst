@@ -686,3 +686,90 @@ and FF parasitics read per corner and the functional constraints gave
 24 cells (21 swaps, 3 larger) and reached -8.34 ps, TNS -54.3 ps. Most
 cells of the worst paths already are SLVT, so the rest needs sizing or
 buffers in the lanes' select trees, and with them a detailed route.
+
+R18r: the post-route repair in five rounds
+------------------------------------------
+
+R18r is ``make repair`` on R15's ``5_2_route.odb`` in five rounds, then
+``make FINAL=repair signoff-base``. The rounds were made one after another
+as commits ``3bb2bfb`` (rounds 1 and 2), ``02b2a2c`` (rounds 3 and 4) and
+``5b6edc3`` to ``49a2323`` (round 5) added them, each on the database the
+round before had written; R19 (below) rebuilds the whole chain from an
+empty build folder. Each round extracts its input in a session of its own
+and routes only the nets it changed. Figures are the flow's own timing,
+with the input's extraction for unchanged nets and placement estimates for
+changed ones::
+
+  round 1 (flow constraints, SS and FF in one session)
+    before: setup -38.84 ps, hold -15.23 ps, TNS -899.5 ps
+    the receive check scan enable (102 loads) split; 6 clock delay buffers (BUFx12)
+      ahead of 70 registers more than 50 ps early at SS; 10 slew buffers
+    setup: 30 cells resized (28 by threshold voltage, 2 larger); hold: 13 buffers
+    47 cells new or changed, 186 nets routed again (92 of them the nets of R15's
+      route violations); detailed route 1,990 s with two DRT-1231 restarts, 4,560
+      router markers left
+    after, estimated: setup +10.53 ps, hold +3.02 ps
+  round 2 (round 1's extraction, SS and FF)
+    before: setup -12.34 ps, hold -1.64 ps
+    12 port buffers (round 1's hold repair had put HB4xp67 delay cells at those ports),
+      1 clock delay buffer, 15 threshold voltage swaps and 2 larger cells, 6 hold buffers
+    22 cells, 44 nets; detailed route 834 s, 0 violations
+    after, estimated: setup +11.04 ps, hold +3.27 ps; the flow's final report -0.46 ps
+  round 3 (SS alone, constraints written on round 2's tree at SS)
+    before: setup -3.40 ps (the test mode port into clock gate enables), hold +5.28 ps
+    5 port buffers, 3 swaps, 1 larger cell, 1 clone; 15 nets; detailed route 657 s,
+      0 violations; estimated +11.0 ps, routed -0.21 ps
+  round 4 (FF alone, constraints on round 3's tree at FF)
+    before: hold +0.01 ps; 1 hold buffer, 2 nets; detailed route 656 s; FF hold +3.22 ps
+  round 5 (SS alone, threshold voltage only, no route)
+    7 threshold voltage swaps, and one slew driver (BUFx5, L to SL); setup +1.68 ps
+
+Rounds 3 and 4 time one corner in a session, on constraints written on the
+tree as they find it (``flow/write_constraints.tcl`` with
+``VIEW_CORNERS``). The flow's constraints count each port budget from the
+register that stood nearest the mean clock arrival at global route, and
+with them the flow's timing differed from sign-off's (round 2: -0.46 ps in
+the flow's final report, -3.40 ps at SS in a session of one corner, which
+gives sign-off's figure). A session of one corner reproduced sign-off's
+setup and hold exactly on R17r (-10.86 ps at SS, -0.12 ps hold at FF).
+
+Three tries that did not stand:
+
+- Sign-off after round 4: ``SIGNOFF FAIL``, 25 passed, setup -0.21 ps at
+  SS and 2 pins over the slew limit (321.2 and 320.6 ps).
+- A fifth round of round 3's kind (sizing and buffers) with 20 ps of
+  margin: +20.1 ps by its estimate, -21.0 ps once routed and extracted. The
+  routes of the nets it changed came out slower than their placement
+  estimates, so the last round keeps every wire.
+- The first threshold voltage round swapped cells through the resizer,
+  which destroyed the wires of the swapped cells' nets: 28 opens. The swaps
+  are now found in the timing session (``flow/skua_apm/repair_vt.tcl``)
+  and made by odb's ``swapMaster`` on the routed database
+  (``flow/skua_apm/repair_vt_apply.tcl``), which keeps each wire.
+
+Sign-off of R18r (``make FINAL=repair signoff-base``: ``signoff run
+signoff/skua_apm.toml --record`` whole on the repair's hand-off files, then
+the project's own checks; it wrote ``runs/signoff.csv``)::
+
+  SIGNOFF PASS skua_apm: 28 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+  setup: +1.68 ps at SS, +96.1 ps at TT, +135.6 ps at FF
+  hold: +5.38 ps at SS, +4.96 ps at TT, +3.22 ps at FF; output hold at FF +35.8 ps
+  clocks: port registers 53.2 ps from the mean at SS, 50.2 at TT, 48.3 at FF (bound
+       58.8 ps); clock slew at TT 40.3 ps
+  electrical: no pin over the slew or capacitance limits
+  routing, drc, lvs, parasitics: pass
+  IR drop 2.34%, power 91.0 mW, cell area 7,776.0 um2, 55,757 placed cells,
+  859,180 um of wire
+
+  flow/check_floorplan.py: pass (aspect 1.601, starting utilization 50.05%, 55.0% now,
+       SLVT 8.0% of 55,635 cells, chains 457 to 458 and 83)
+  scan shift on the final netlist: pass, 16 chains, 1,912 cycles
+  four-state reset: pass
+  flow/check_clocks.tcl: 49.1 ps at the slow corner, 47.4 ps at the fast one (bound 30),
+       u_tx1.rsp_template[61]: fail
+
+The repair added 20 hold buffers, 7 clock delay buffers and 17 port
+buffers over its five rounds. The project's clock check stays open
+(``signoff/pending``, clock_port_skew).

@@ -11,31 +11,35 @@ specification's aging rule to the AV and ST bank arbiters.
 
 ![routed layout of run R17r](runs/routed_r17r.png)
 
-The picture shows the base revision's final database, run R17r, with its
+The picture shows the base revision's final database of run R17r with its
 wires (`make route-image`, scaled to 800 pixels): the macro row across the
 middle of the core, the west strip and the GID memory on the east edge.
+R18r, whose figures the table gives, repairs the same routed database of
+R15 as R17r did, in five rounds instead of one; its picture was not made
+before its machine was shut down.
 
 ## Targets and results
 
-The base revision's figures come from run R17r: `make repair` on the
-routed database of run R15 (`make signoff-base` from an empty build folder,
-flow of commit `b101c9a`), with the post-route repair of commit `0838b98`,
-then `make FINAL=repair signoff-base`, which ran `signoff run
-signoff/skua_apm.toml --record` whole and the project's own checks
-(`runs/route_passes.rst`, R15 and R17r). The ECO revision's come from run
-E11: `make eco` at commit `ba72ea1` on R17r's database, then the sign-off
-steps of `make signoff-eco` (`runs/eco_trial.rst`, E11). `runs/signoff.csv`
-holds both runs' recorded figures. The commits after `ba72ea1` move the
-repair's footprint procedure into `flow/skua_apm/footprint.tcl`, which the
-ECO stage already used, with no change of function, and change records and
-documents. Records of every run: `runs/README.rst`.
+The base revision's figures come from run R18r: `make repair` in five
+rounds on the routed database of run R15 (`make signoff-base` from an
+empty build folder, flow of commit `b101c9a`), with the post-route repair
+of commits `3bb2bfb` to `49a2323`, then `make FINAL=repair signoff-base`,
+which ran `signoff run signoff/skua_apm.toml --record` whole and the
+project's own checks (`runs/route_passes.rst`, R15 and R18r). The ECO
+revision's come from run E11: `make eco` at commit `ba72ea1` on R17r's
+database, then the sign-off steps of `make signoff-eco`
+(`runs/eco_trial.rst`, E11). The ECO on R18r's database (E12) did not end:
+its machine was shut down during its detailed route. `runs/signoff.csv`
+holds R18r's and E11's recorded figures. The flow and constraint files of
+commit `d586cce` are those of R18r's last round. Records of every run:
+`runs/README.rst`.
 
-| target | limit | base revision (R17r, sign-off) | ECO revision (E11, sign-off) |
+| target | limit | base revision (R18r, sign-off) | ECO revision (E11, sign-off) |
 |---|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | -10.9 ps, 21 endpoints, 0.138 ns in all (R15: -38.8 ps) | -150.7 ps, 343 endpoints, 14.15 ns in all |
-| hold, every corner | slack >= 0 | +5.3 ps at SS, +4.9 at TT, -0.12 at FF (1 input path) | -26.5 ps at SS, -36.2 at TT, -43.5 at FF (up to four new loss counters' scan inputs, and at FF the base's one input path) |
-| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 67.8 ps at SS (25 of 6,857), 52.3 at TT, 48.5 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.5 ps fast | 68.0 ps at SS (26 of 6,869), 52.5 at TT, 48.4 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.4 ps fast |
-| clock slew at TT | at most 60 ps | 40.4 ps (pass) | 47.7 ps (pass) |
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +1.68 ps (+96.1 at TT, +135.6 at FF; R15 before the repair: -38.8 ps) | -150.7 ps, 343 endpoints, 14.15 ns in all |
+| hold, every corner | slack >= 0 | +5.38 ps at SS, +4.96 at TT, +3.22 at FF | -26.5 ps at SS, -36.2 at TT, -43.5 at FF (up to four new loss counters' scan inputs, and at FF one input path of the base) |
+| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 53.2 ps at SS, 50.2 at TT, 48.3 at FF (pass); `flow/check_clocks.tcl`: 49.1 ps slow, 47.4 ps fast (over the project's 30 ps) | 68.0 ps at SS (26 of 6,869), 52.5 at TT, 48.4 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.4 ps fast |
+| clock slew at TT | at most 60 ps | 40.3 ps (pass) | 47.7 ps (pass) |
 | signal slew and capacitance | at most 320 ps | no pin over (pass) | 20 pins over at SS, worst 441 ps |
 | routing, DRC, LVS | clean | clean (pass; the deck drew 89 of the die's 442 windows) | 23 routing violations, 4 DRC markers, 4 shorts at the new gates |
 | header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) | 4 cycles |
@@ -43,80 +47,88 @@ documents. Records of every run: `runs/README.rst`.
 | failover under a receive check on one bank each cycle | ECO revision: at most 4,628 cycles | not bounded (listed) | 4,109 cycles (pass) |
 | ECO cells added and moved | at most 200 | - | 114 (113 added, 1 moved; pass) |
 | frozen ports, pins, pin order, outline, clock tree | unchanged from the base | - | pass (the 12 new loss counters excepted) |
-| SLVT share of cells | at most 35% | 7.9% of 55,603 cells | 8.2% of 55,716 cells |
+| SLVT share of cells | at most 35% | 8.0% of 55,635 cells | 8.2% of 55,716 cells |
 | outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 | the same |
 | starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 55.0% after routing | the same start |
-| cells and macros | about 50,000 and 13 | 55,725 (41,276 after synthesis), 13 | 55,838, 13 |
-| hold buffers | (project: as few as the skew allows) | 2,835 at the clock tree stage, 558 at global route, 14 in the repair | the base's |
+| cells and macros | about 50,000 and 13 | 55,757 (41,276 after synthesis), 13 | 55,838, 13 |
+| hold buffers | (project: as few as the skew allows) | 2,835 at the clock tree stage, 558 at global route, 20 in the repair | the base's |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | the same |
 | power | from the workload | 91.0 mW over the failover window | 91.0 mW |
-| static IR drop | at most 3% per rail | 2.33% (pass) | 2.34% (pass) |
+| static IR drop | at most 3% per rail | 2.34% (pass) | 2.34% (pass) |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) | pass on the patched RTL |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) | pass on the patched RTL |
 | gate simulation, equivalence | pass | pass | pass (equivalence with the patched RTL's synthesis) |
 
 ## Status
 
-skua-apm is **not signed off**, in either revision.
+The base revision is **signed off** by the sign-off command (run R18r);
+its project clock check is open. The ECO revision is **not signed off**.
 
 The last sign-off runs gave these verdicts, as they came:
 
-- Base revision, R17r: `SIGNOFF FAIL skua_apm (not signed off): 22 passed;
-  failed: routing, drc, lvs, electrical; open: slack, clocks`. The four
-  failures were only the pending rows of R15, under which nothing failed any
-  more. Those rows were taken out, and `signoff run signoff/skua_apm.toml
-  --only routing,drc,lvs,electrical` then passed all four (`SIGNOFF
-  PARTIAL`, 4 passed). A whole run with the present pending list has not been
-  made; by these two runs its verdict would be `SIGNOFF OPEN`, with slack
-  and clocks open.
+- Base revision, R18r: `SIGNOFF PASS skua_apm: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record`. Of the project's own
+  checks in `make signoff-base`, the floorplan and scan check, the scan
+  shift simulation on the final netlist and the four-state reset check
+  passed, and the clock check failed at both corners (49.1 and 47.4 ps
+  against the project's 30 ps), so the make target failed.
 - ECO revision, E11: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
   passed; failed: routing, drc, lvs, slack, clocks, electrical`. Each is now
-  listed in `signoff/pending`.
+  listed in `signoff/pending`. The ECO stage has changed since (repair
+  rounds after its route, free sites beside each new cell, a count of cells
+  against the budget); its run on R18r's database (E12) did not end.
+
+R18r was made round by round on one machine, and that machine's build
+folder is gone. A rebuild of the whole chain from an empty build folder
+at commit `d586cce` (run R19, `make signoff`) was started on the
+present machine; its state is given below under Rebuild.
 
 This is a flat block, so flat timing across a hierarchy does not apply.
-Release 1.0 has not been made: neither revision is signed off, and no
+Release 1.0 has not been made: the ECO revision is not signed off, and no
 `make signoff` from a clean checkout of one commit has run both revisions
-(`signoff run --release` was not run).
+to their end (`signoff run --release` was not run).
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
   `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`; no RTL
   change since. The ECO revision's RTL is a patch in `eco/`.
 - The self-checking testbench: eleven runs pass on the RTL and on the
-  synthesized netlist, and sign-off's gate simulation passed on R17r's and
+  synthesized netlist, and sign-off's gate simulation passed on R18r's and
   E11's final netlists. The walks run also covers review finding R3-3 (three
   ports falling late in a walk): the walk ends within 660 + N cycles of the
   last join, measured 647 (`doc/specification.rst`, Failover).
 - Coverage 99.6% of lines and 99.4% of branches, with no exclusion; every
-  drawn mutant is caught. Sign-off's equiv and rtl checks pass on R17r.
+  drawn mutant is caught. Sign-off's equiv and rtl checks pass on R18r.
 - The Murphi models of the APM protocol and the lane pipeline (`make model`).
-- The four-state reset check (`make reset-x`, also in CI), passed in R17r's
+- The four-state reset check (`make reset-x`, also in CI), passed in R18r's
   sign-off.
 - Outline: the core follows from 50% starting utilization and a 1.6:1
   aspect (253.80 x 158.49 um, die 42,024 um2 against the 42,100 um2 goal).
   The macro row keeps 16 um channels and gets its width back from 1 um gaps
   and a 20.3 um west strip (`runs/outline_50.rst`);
   `flow/check_floorplan.py` holds the aspect to 1.5 to 1.7 and the
-  starting utilization to 49.5% or more, and passed on R17r's and E11's
+  starting utilization to 49.5% or more, and passed on R18r's and E11's
   final databases.
 - Scan: 16 chains (15 of 457 to 458 flops on core_clk, one of 83 on
   cfg_clk), each scan port behind its own buffer, restitched along the
   clock leaves at the clock tree stage (`runs/scan_by_leaf.rst`); the scan
-  shift simulation passes on the placed netlist in CI and on R17r's and
+  shift simulation passes on the placed netlist in CI and on R18r's and
   E11's final netlists.
-- Base revision, routing, DRC, LVS and electrical: R15's detailed route had
-  left 154 violations, most at the north end of the channel between the AV1
-  and TPL1 memories. The post-route repair (`make repair`) routes the nets
-  of those violations again with the nets it changes, takes the clock
-  tree's non-default rule off before its route (with the rule, the router
-  flagged the tree's stored wires at their drivers' pins and could not
-  clear them, R13r), splits the one net of over 96 loads (the receive check
-  registers' scan enable, whose slew had been 322 to 341 ps) and moves the
-  cell of the one short to a supply via stack by two sites. R17r's sign-off
-  found no routing violation, no DRC marker and no short, and no pin over
-  the slew and capacitance limits (`runs/route_passes.rst`, R16r and R17r).
-- Base revision, hold at SS and TT, clock slew at TT (40.4 ps), IR drop
-  (2.33%) and power (91.0 mW) pass sign-off on R17r.
+- Base revision, every sign-off check (R18r). Setup went from -38.8 ps
+  (R15) to +1.68 ps and hold to +3.22 ps at FF over five repair rounds,
+  each routing only the nets it changed: two at both corners on the flow's
+  constraints, one at SS and one at FF alone on constraints written on the
+  repaired tree (the flow's count every port budget from the register
+  nearest the mean clock arrival at global route, and read 2.9 ps better
+  than sign-off's timing), then a round of threshold voltage swaps alone, made on the
+  routed database so that every wire stays (`runs/route_passes.rst`, R16r
+  to R18r). The first round also routes again the nets of R15's 154 route
+  violations, takes the clock tree's non-default rule off before its route,
+  splits the one net of over 96 loads and moves the cell at the one supply
+  short; its registers more than 50 ps early get a clock delay buffer.
+  Sign-off found no routing violation, DRC marker or short, no pin over the
+  slew and capacitance limits, port registers within 53.2 ps of the mean
+  (58.8 ps), clock slew 40.3 ps at TT, IR drop 2.34% and 91.0 mW.
 - ECO revision: the frozen check (ports, pins, pin order, outline, clock
   tree), the cell budget (114 of 200), the loaded failover bound (4,109
   cycles against 4,628), bench, coverage, mutants, equivalence with the
@@ -126,39 +138,54 @@ Closed:
   (SS, TT, FF, one session each), SPEF of each corner and the SDC of both
   modes, from R17r's and E11's final databases, into `build/skua_apm` and
   `build/skua_apm_eco` (not committed); these are the steps of `make
-  handoff` after `make eco`.
+  handoff` after `make eco`. They were not written from R18r's database.
 - South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
   from R13's final database and written again unchanged from R15's and
-  R17r's (604 pins, 151 a port).
+  R17r's (604 pins, 151 a port). The repair keeps every pin.
 
 Open (each is listed in `signoff/pending` with its figure):
-- Base setup: -10.9 ps at SS on 21 endpoints, lane 3's source register
-  into its offer_tpl registers. The repair's own timing, with placement
-  estimates for the nets it changed, showed +10.8 ps.
-- Base hold: -0.12 ps at FF on one input path (`s_axi_awvalid` to
-  `u_axi_front.write_window`); met at SS and TT.
-- Port registers from the mean clock arrival, both revisions: 67.8 ps at
-  SS in sign-off (against 58.8 ps; 25 registers over, none at TT or FF) and
-  54.3 ps in `flow/check_clocks.tcl` (against the project's 30 ps). Three
+- The project's clock check, both revisions: port registers 49.1 ps from
+  the mean at the slow corner in R18r (54.3 ps in E11) against the
+  project's 30 ps; sign-off's own bound of 58.8 ps holds in R18r. Three
   attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
   `runs/clock_gate_clones.rst`), a balance of the port register leaves at
   the clock tree stage (R11: 61.2 ps, since the global routes undo the
   placement estimate's balance), and the same balance at global route (R12:
   stopped with EST-0104, whose cause is in `runs/clock_slew.rst`).
   `flow/skua_apm/port_leaves.tcl` is not in the flow.
-- ECO setup: -150.7 ps. The aging patch puts five gate levels (about 300
-  ps) on the walker request into the lane write grants; the ECO stage's
+- ECO port register spread at sign-off: 68.0 ps at SS in E11, which was made
+  on R17r's database (67.8 ps there); R18r's repair brought the base to
+  53.2 ps, and the ECO has not been signed off on R18r's.
+- ECO setup: -150.7 ps in E11. The aging patch puts five gate levels (about
+  300 ps) on the walker request into the lane write grants; the ECO stage's
   threshold voltage swaps and sizing within the cell budget recover part of
-  it (-255.6 ps patched to -33.6 ps by its own estimate), and the rest
-  shows once the changed nets are extracted. A rewrite of the arbiter that
-  keeps the walker request OR off the grants (E3) made the patch 509 cells.
-- ECO hold: -43.5 ps at FF on the new loss counters' scan inputs. To keep
-  the chains within one flop of each other, each counter joins one of the
-  shortest chains, up to 93 um away on another clock leaf, and the stage
-  does not repair hold (`runs/eco_trial.rst`, E9 to E11).
+  it (-255.6 ps patched to -33.6 ps by its own estimate in E11, -33.4 ps in
+  E12), and the rest shows once the changed nets are extracted; the repair
+  rounds after the route that the stage now has were not run to their end.
+  A rewrite of the arbiter that keeps the walker request OR off the grants
+  (E3) made the patch 509 cells.
+- ECO hold: -43.5 ps at FF on the new loss counters' scan inputs in E11.
+  To keep the chains within one flop of each other, each counter joins one
+  of the shortest chains, up to 93 um away on another clock leaf; the stage
+  now repairs hold at FF after its route, not yet run to its end.
 - ECO routing, DRC and LVS: 23 violations, 4 markers and 4 shorts among the
-  new gates near (127, 118) um; ECO slew: 20 pins over at SS on the scan
-  enable nets that the counters joined.
+  new gates near (127, 118) um in E11 (the stage now leaves a free site each
+  side of every new cell); ECO slew: 20 pins over at SS on the scan enable
+  nets that the counters joined.
+- Receive load bound of the base revision, and the aging run: the base
+  keeps the receive check ahead of the walker (review finding DR-6); both
+  belong to the ECO revision.
+
+## Rebuild
+
+Run R19 is `make signoff` in a clean clone of commit `d586cce`, from an
+empty build folder, on 8 threads and 14 for the detailed route and the
+repair's routes (the thread counts of R15 and R18r). It rebuilds the base
+revision through R15's flow and R18r's five repair rounds, signs it off,
+then makes and signs off the ECO revision. At the time of this commit it
+had not reached the detailed route; R15 took 3 h 12 min there and R18r's
+rounds about 1 h 15 min of detailed routing, so its results come after
+this commit.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
@@ -207,11 +234,11 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift` | the scan shift simulation on the placed netlist |
 | `make cts`, `make grt`, `make route`, `make finish` | the flow through the clock tree, global route, detailed route (14 threads, until clean or after pass 10, `flow/skua_apm/route.mk`) and GDS |
-| `make repair` | post-route repair on the detailed route, as the flow variant `repair`: extraction, the drivers of clock pins over 60 ps at TT moved to their sinks, a second driver for any net of more than 96 loads, port buffers, the cell at each supply short of the route moved by two sites, slew repair, setup repair by threshold voltage swaps first (they keep every wire) and then by size and buffers, hold repair to 3 ps, all within a bounded number of buffers and nets (`flow/skua_apm/repair.mk`), legalization of new and moved cells only, the clock tree's non-default rule taken off, detailed routing of the changed nets and of the nets of the route's remaining violations (left out when no net lost its wires), then fill, final report and GDS |
+| `make repair` | post-route repair on the detailed route, as the flow variant `repair`, in five rounds, each on its input's extraction (made in a session of its own) and each routing in detail only the nets it changed (`flow/skua_apm/repair_route.tcl`, bounds in `flow/skua_apm/repair.mk`). Round 1, at SS and FF on the flow's constraints: the drivers of clock pins over 60 ps at TT moved to their sinks, a clock delay buffer for registers more than 50 ps early at SS, a second driver for any net of more than 96 loads, port buffers, the cell at each supply short of the route moved by two sites, slew repair, setup repair by threshold voltage swaps and then size, hold repair to 3 ps, legalization of new and moved cells only, the clock tree's non-default rule taken off, and the nets of the route's remaining violations routed again. Round 2 repeats it on round 1's result; rounds 3 (SS) and 4 (FF) time one corner each on constraints written on the repaired tree (`flow/write_constraints.tcl`); round 5 swaps threshold voltages alone at SS (`flow/skua_apm/repair_vt.tcl`) and makes the swaps on the routed database by odb, which keeps every wire (`flow/skua_apm/repair_vt_apply.tcl`); then fill, final report and GDS |
 | `make route-image` | picture of the final database with its wires (of the variant that `FINAL` names) |
 | `make handoff-files` | copies the netlists, database and GDS that `signoff/skua_apm.toml` names into `build/skua_apm` |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's RTL and testbench: the patches in `eco/` applied to a copy in `build/eco`, and its bench |
-| `make eco` | the ECO revision's layout on the base revision's final database (`FINAL`), into `build/skua_apm_eco`: the patched RTL's synthesis, the patch placed beside its arbiters, its registers on existing clock leaves and in the shortest scan chains, setup repair by threshold voltage and size in up to three rounds within 200 cells added or moved, and a detailed route of the changed nets |
+| `make eco` | the ECO revision's layout on the base revision's final database (`FINAL`), into `build/skua_apm_eco`: the patched RTL's synthesis, the patch placed beside its arbiters with a free site each side of every new cell, its registers on existing clock leaves and in the shortest scan chains, setup repair by threshold voltage and size in up to three rounds within 200 cells added or moved, a detailed route of the changed nets, then repair rounds at SS and at FF on its extraction and a threshold voltage round, `flow/eco_cells.tcl` (cells added, moved and removed against the 200-cell budget), fill, final report, GDS and the scan shift simulation on its final netlist |
 | `make handoff` | the hand-off views of both revisions (LEF abstract, Liberty and SPEF at SS, TT and FF, SDC of each mode) beside their netlist, database and GDS, then the south-edge pin order |
 | `make pin-order` | `doc/south_pins.csv` from the final database |
 | `make signoff` | both revisions: `make signoff-base` builds to GDS and runs the post-route repair (`FINAL=repair`, the default; `FINAL=base` takes the detailed route's result), runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners); `make signoff-eco` builds the ECO revision on that database (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it |
