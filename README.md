@@ -182,19 +182,19 @@ Run R19 is `make signoff` in a clean clone of commit `d586cce`, from an
 empty build folder, on 8 threads and 14 for the detailed route and the
 repair's routes (the thread counts of R15 and R18r). It rebuilds the base
 revision through R15's flow and R18r's five repair rounds, signs it off,
-then makes and signs off the ECO revision. At the time of this commit it
-had not reached the detailed route; R15 took 3 h 12 min there and R18r's
-rounds about 1 h 15 min of detailed routing, so its results come after
-this commit.
+then makes and signs off the ECO revision. By this commit it had repeated
+R15 through global route figure for figure (55,685 cells, -87.58 ps in the
+stage's func-mode estimate) in 45 minutes, and its detailed route was in
+pass 0; R15 took 3 h 12 min there and R18r's rounds about 1 h 15 min of
+detailed routing, so its later results come after this commit.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in clean clones, with an empty HOME, of commit `ba72ea1` (E11's
-flow) and of `68614a9`, which has every flow, constraint and test file of
-the latest commit; the commits after `68614a9` change only the README,
-`doc/integration.rst`, `runs/` and `signoff/pending`.
+steps in a clean clone, with an empty HOME, of commit `d586cce`, which has
+every flow, constraint and test file of the latest commit; the commits
+after it change only the README, `doc/integration.rst` and `runs/`.
 
 ## Layout of the repository
 
