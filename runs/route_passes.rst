@@ -773,3 +773,47 @@ the project's own checks; it wrote ``runs/signoff.csv``)::
 The repair added 20 hold buffers, 7 clock delay buffers and 17 port
 buffers over its five rounds. The project's clock check stays open
 (``signoff/pending``, clock_port_skew).
+
+R19: the base revision rebuilt from an empty build folder
+---------------------------------------------------------
+
+R19 is ``make signoff`` in a clean clone of commit ``d586cce`` (the flow of
+R18r's last round) from an empty build folder, on a machine whose build
+folder held nothing of R15 or R18r: 8 threads, and 14 for the detailed
+route and the repair's routes. Stage times, alone on the machine but for
+CI's first 17 minutes::
+
+    synthesis to the clock tree          16 min
+    global route                         29 min
+    detailed route                     2 h 56 min   (31.5 GB at its peak)
+    repair rounds 1 to 5, fill, GDS    1 h 23 min
+    sign-off and the project's checks    14 min
+
+Every figure read along the way equals R15's or R18r's: 55,685 cells and
+-87.58 ps (func mode, scaled estimate) at global route; 38,161 and 12,369
+violations after the detailed route's passes 0 and 1, and 154 after pass
+10; in the repair, the split of the 102-load net, 6 clock delay buffers,
+30 cells resized and 13 hold buffers in round 1 with 4,560 router markers
+left, +10.53 / +3.02 ps (round 1), +11.04 / +3.27 ps (round 2) and +11.02 /
++5.28 ps (round 3) by the rounds' own estimates, 0 violations after the
+routes of rounds 2 to 4, and 8 cells in another threshold voltage in
+round 5 (7 swaps and one slew driver).
+
+Sign-off (``make signoff``: ``signoff run signoff/skua_apm.toml --record``
+whole, then the project's own checks)::
+
+  SIGNOFF PASS skua_apm: 28 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+  runs/signoff.csv: written again with the same figures as R18r's (no line changed)
+  flow/check_floorplan.py: pass (aspect 1.601, starting utilization 50.05%, 55.0% now,
+       SLVT 8.0% of 55,635 cells)
+  scan shift on the final netlist: pass, 16 chains, 1,912 cycles
+  four-state reset: pass
+  flow/check_clocks.tcl: 49.1 ps at the slow corner, 47.4 ps at the fast one (bound 30),
+       u_tx1.rsp_template[61]: fail
+
+The failed clock check failed ``make signoff-base``, and ``make signoff``
+stopped before the ECO revision. ``make route-image`` made
+``routed_r19.png`` from R19's final database, and ``make pin-order`` wrote
+``doc/south_pins.csv`` again with no change.

@@ -9,18 +9,18 @@ its alternate path. It is one flat ASAP7 block, clocked at 850 MHz, delivered
 in two revisions: the base revision, and an ECO revision that adds the
 specification's aging rule to the AV and ST bank arbiters.
 
-![routed layout of run R17r](runs/routed_r17r.png)
+![routed layout of run R19](runs/routed_r19.png)
 
-The picture shows the base revision's final database of run R17r with its
+The picture shows the base revision's final database of run R19 with its
 wires (`make route-image`, scaled to 800 pixels): the macro row across the
 middle of the core, the west strip and the GID memory on the east edge.
-R18r, whose figures the table gives, repairs the same routed database of
-R15 as R17r did, in five rounds instead of one; its picture was not made
-before its machine was shut down.
 
 ## Targets and results
 
-The base revision's figures come from run R18r: `make repair` in five
+The base revision's figures come from run R19, `make signoff` in a clean
+clone of commit `d586cce` from an empty build folder, which repeated run
+R18r figure for figure: its `signoff run --record` wrote the same
+`runs/signoff.csv` (`runs/route_passes.rst`, R19). R18r was `make repair` in five
 rounds on the routed database of run R15 (`make signoff-base` from an
 empty build folder, flow of commit `b101c9a`), with the post-route repair
 of commits `3bb2bfb` to `49a2323`, then `make FINAL=repair signoff-base`,
@@ -30,11 +30,11 @@ revision's come from run E11: `make eco` at commit `ba72ea1` on R17r's
 database, then the sign-off steps of `make signoff-eco`
 (`runs/eco_trial.rst`, E11). The ECO on R18r's database (E12) did not end:
 its machine was shut down during its detailed route. `runs/signoff.csv`
-holds R18r's and E11's recorded figures. The flow and constraint files of
+holds R19's recorded figures, equal to R18r's, and E11's. The flow and constraint files of
 commit `d586cce` are those of R18r's last round. Records of every run:
 `runs/README.rst`.
 
-| target | limit | base revision (R18r, sign-off) | ECO revision (E11, sign-off) |
+| target | limit | base revision (R19 = R18r, sign-off) | ECO revision (E11, sign-off) |
 |---|---|---|---|
 | core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +1.68 ps (+96.1 at TT, +135.6 at FF; R15 before the repair: -38.8 ps) | -150.7 ps, 343 endpoints, 14.15 ns in all |
 | hold, every corner | slack >= 0 | +5.38 ps at SS, +4.96 at TT, +3.22 at FF | -26.5 ps at SS, -36.2 at TT, -43.5 at FF (up to four new loss counters' scan inputs, and at FF one input path of the base) |
@@ -61,32 +61,32 @@ commit `d586cce` are those of R18r's last round. Records of every run:
 
 ## Status
 
-The base revision is **signed off** by the sign-off command (run R18r);
-its project clock check is open. The ECO revision is **not signed off**.
+The base revision is **signed off** by the sign-off command: `SIGNOFF
+PASS` in run R19, a `make signoff` from an empty build folder at commit
+`d586cce`. Its project clock check is open. The ECO revision is **not
+signed off**.
 
 The last sign-off runs gave these verdicts, as they came:
 
-- Base revision, R18r: `SIGNOFF PASS skua_apm: 28 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record`. Of the project's own
+- Base revision, R19 (and R18r before it, with the same figures):
+  `SIGNOFF PASS skua_apm: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record`. Of the project's own
   checks in `make signoff-base`, the floorplan and scan check, the scan
   shift simulation on the final netlist and the four-state reset check
   passed, and the clock check failed at both corners (49.1 and 47.4 ps
-  against the project's 30 ps), so the make target failed.
+  against the project's 30 ps), so the make target failed, and `make
+  signoff` stopped there: R19 did not build the ECO revision. `make -k
+  signoff` goes on to it.
 - ECO revision, E11: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
   passed; failed: routing, drc, lvs, slack, clocks, electrical`. Each is now
   listed in `signoff/pending`. The ECO stage has changed since (repair
   rounds after its route, free sites beside each new cell, a count of cells
   against the budget); its run on R18r's database (E12) did not end.
 
-R18r was made round by round on one machine, and that machine's build
-folder is gone. A rebuild of the whole chain from an empty build folder
-at commit `d586cce` (run R19, `make signoff`) was started on the
-present machine; its state is given below under Rebuild.
-
 This is a flat block, so flat timing across a hierarchy does not apply.
 Release 1.0 has not been made: the ECO revision is not signed off, and no
 `make signoff` from a clean checkout of one commit has run both revisions
-to their end (`signoff run --release` was not run).
+to their end (`signoff run --release` was not run on either configuration).
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
@@ -138,10 +138,11 @@ Closed:
   (SS, TT, FF, one session each), SPEF of each corner and the SDC of both
   modes, from R17r's and E11's final databases, into `build/skua_apm` and
   `build/skua_apm_eco` (not committed); these are the steps of `make
-  handoff` after `make eco`. They were not written from R18r's database.
+  handoff` after `make eco`. They were not written from R18r's or R19's
+  database.
 - South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
-  from R13's final database and written again unchanged from R15's and
-  R17r's (604 pins, 151 a port). The repair keeps every pin.
+  from R13's final database and written again unchanged from R15's,
+  R17r's and R19's (604 pins, 151 a port).
 
 Open (each is listed in `signoff/pending` with its figure):
 - The project's clock check, both revisions: port registers 49.1 ps from
@@ -178,15 +179,14 @@ Open (each is listed in `signoff/pending` with its figure):
 
 ## Rebuild
 
-Run R19 is `make signoff` in a clean clone of commit `d586cce`, from an
-empty build folder, on 8 threads and 14 for the detailed route and the
-repair's routes (the thread counts of R15 and R18r). It rebuilds the base
-revision through R15's flow and R18r's five repair rounds, signs it off,
-then makes and signs off the ECO revision. By this commit it had repeated
-R15 through global route figure for figure (55,685 cells, -87.58 ps in the
-stage's func-mode estimate) in 45 minutes, and its detailed route was in
-pass 0; R15 took 3 h 12 min there and R18r's rounds about 1 h 15 min of
-detailed routing, so its later results come after this commit.
+Run R19, `make signoff` in a clean clone of commit `d586cce` from an empty
+build folder (8 threads, 14 for the detailed route and the repair's
+routes), took 5 h 20 min to the end of the base revision's sign-off:
+synthesis to the clock tree 16 min, global route 29 min, detailed route
+2 h 56 min (154 violations after pass 10, as R15), the five repair rounds
+with fill, final report and GDS 1 h 23 min, sign-off and the project's
+checks 14 min. Every figure checked along the way equals R15's and R18r's
+(`runs/route_passes.rst`, R19).
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
