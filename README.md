@@ -75,13 +75,14 @@ The last sign-off runs gave these verdicts, as they came:
   shift simulation on the final netlist and the four-state reset check
   passed, and the clock check failed at both corners (49.1 and 47.4 ps
   against the project's 30 ps), so the make target failed, and `make
-  signoff` stopped there: R19 did not build the ECO revision. `make -k
-  signoff` goes on to it.
+  signoff` stopped there: R19 did not build the ECO revision. With
+  `make -k signoff` make would go on to it; that was not run.
 - ECO revision, E11: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
   passed; failed: routing, drc, lvs, slack, clocks, electrical`. Each is now
   listed in `signoff/pending`. The ECO stage has changed since (repair
   rounds after its route, free sites beside each new cell, a count of cells
-  against the budget); its run on R18r's database (E12) did not end.
+  against the budget); its run on R18r's database (E12) did not end, and
+  it has not run on R19's.
 
 This is a flat block, so flat timing across a hierarchy does not apply.
 Release 1.0 has not been made: the ECO revision is not signed off, and no
@@ -194,7 +195,8 @@ the four-state reset check, the flow through detailed placement,
 and the scan shift simulation on the placed netlist. It passed all six
 steps in a clean clone, with an empty HOME, of commit `d586cce`, which has
 every flow, constraint and test file of the latest commit; the commits
-after it change only the README, `doc/integration.rst` and `runs/`.
+after it change only the README, `doc/integration.rst`, `runs/` and the
+text of one row of `signoff/pending`.
 
 ## Layout of the repository
 
