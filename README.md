@@ -61,10 +61,10 @@ commit `d586cce` are those of R18r's last round. Records of every run:
 
 ## Status
 
-The base revision is **signed off** by the sign-off command: `SIGNOFF
-PASS` in run R19, a `make signoff` from an empty build folder at commit
-`d586cce`. Its project clock check is open. The ECO revision is **not
-signed off**.
+skua-apm is **not signed off** as a design: the ECO revision is not
+signed off, and the base revision's own clock check is open. The base
+revision passes the sign-off command, `SIGNOFF PASS` in run R19, a `make
+signoff` from an empty build folder at commit `d586cce`.
 
 The last sign-off runs gave these verdicts, as they came:
 
