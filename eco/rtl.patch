@@ -14,7 +14,7 @@ diff -ruN a/rtl/skua_apm_bank_arbiter.sv b/rtl/skua_apm_bank_arbiter.sv
    input logic receive_request,
    input logic [LANES-1:0] lane_write_request,
    input logic [LANES-1:0] lane_read_request,
-@@ -31,16 +27,32 @@
+@@ -31,16 +27,28 @@
    logic after_read;
    logic [LANES-1:0] write_blocked;
    logic [LANES-1:0] read_blocked;
@@ -34,11 +34,7 @@ diff -ruN a/rtl/skua_apm_bank_arbiter.sv b/rtl/skua_apm_bank_arbiter.sv
 +  assign walker_turn = lost_count[2];
 +  assign receive_grant = receive_request && !(walker_turn && walker_request);
 +  assign walker_lost = receive_grant && walker_request;
-+  // a lane or the scan is granted only while it requests, and so while the walker requests: past
-+  // the receive check it needs the walker's turn or no receive request, and the lanes' requests
-+  // reach their grants through no gate of the rule. the firmware is granted only while the walker
-+  // is idle, when the receive check always goes first.
-+  assign after_receive = !receive_request || walker_turn;
++  assign after_receive = !receive_grant;
 +
 +  // consecutive losses, cleared by a walker grant or a cycle without a walker request
 +  always_ff @(posedge clk) begin
@@ -51,11 +47,3 @@ diff -ruN a/rtl/skua_apm_bank_arbiter.sv b/rtl/skua_apm_bank_arbiter.sv
  
    // lane writes, lowest lane first
    for (genvar i = 0; i < LANES; i++) begin : gen_blocked
-@@ -64,6 +76,6 @@
-   assign scan_grant = scan_request && (scan_first ? after_write : after_read);
- 
-   // firmware last
--  assign firmware_grant = firmware_request && after_read && !scan_request;
-+  assign firmware_grant = firmware_request && after_read && !scan_request && !receive_request;
- 
- endmodule
