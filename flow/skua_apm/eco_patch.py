@@ -1,6 +1,7 @@
 import argparse
 import glob
 import gzip
+import itertools
 import os
 import random
 import re
@@ -20,6 +21,12 @@ WORDS = (1, 1, 2, 2, 3, 3, 5, 5)
 
 # a signature with fewer ones or zeros than this is too rare to tell two functions apart
 RARE = 12
+
+# gates for the cofactors of the relaxation, with their inputs in the order tried
+COFACTOR_MASTERS = ("INVx1_ASAP7_75t_R", "AND2x2_ASAP7_75t_R", "NAND2x1_ASAP7_75t_R", "OR2x2_ASAP7_75t_R",
+                    "NOR2x1_ASAP7_75t_R", "AND3x1_ASAP7_75t_R", "NAND3x1_ASAP7_75t_R", "OR3x1_ASAP7_75t_R",
+                    "NOR3x1_ASAP7_75t_R", "AO21x1_ASAP7_75t_R", "AOI21x1_ASAP7_75t_R", "OA21x2_ASAP7_75t_R",
+                    "OAI21x1_ASAP7_75t_R")
 
 
 class Cell:
@@ -722,6 +729,110 @@ class Patch:
                     stack.append(self.base.pins[instance][pin])
         self.removed = sorted(removed)
 
+    def truth_table(self, master, output, pins, fixed=None):
+        # the function of one output over the given input pins, the others at their fixed values
+        fixed = fixed or {}
+        width = 1 << len(pins)
+        mask = (1 << width) - 1
+        arguments = {pin: (mask if value else 0) for pin, value in fixed.items()}
+        for index, pin in enumerate(pins):
+            arguments[pin] = sum(1 << row for row in range(width) if row >> index & 1)
+        evaluate, unused = Simulator(None, self.cells).function(master, output)
+        return evaluate(arguments, mask)
+
+    def implementations(self, table, nets):
+        # a net or one gate with the function table over nets
+        count = len(nets)
+        for index, net in enumerate(nets):
+            if table == sum(1 << row for row in range(1 << count) if row >> index & 1):
+                yield None, {"": net}
+        for master in COFACTOR_MASTERS:
+            cell = self.cells.get(master)
+            if cell is None or len(cell.inputs()) != count:
+                continue
+            output = cell.outputs()[0]
+            for order in itertools.permutations(range(count)):
+                pins = [cell.inputs()[index] for index in order]
+                if self.truth_table(master, output, pins) == table:
+                    yield master, {pin: nets[index] for index, pin in enumerate(pins)}
+                    break
+
+    def relax(self, checker):
+        # a load of a substituted net that sees the new function only while one input of the net's
+        # new gate holds a constant takes that gate's cofactor instead: a lane's grant is asked for
+        # only while the walker requests, so it needs the walker's turn but not its request, which
+        # arrives late from the lanes. the loads of buffers and inverters on the net are tried in
+        # turn where the buffer's own load is not. the checker simulates each change against the
+        # patched synthesis, and the sign-off equivalence proves the result.
+        drivers = {}
+        gate_inputs = defaultdict(dict)
+        masters = {name: master for name, master, anchor in self.gates}
+        anchors = {name: anchor for name, master, anchor in self.gates}
+        for instance, pin, net in self.connections:
+            if instance not in masters:
+                continue
+            if self.cells[masters[instance]].directions.get(pin) == "output":
+                drivers[net] = (instance, pin)
+            else:
+                gate_inputs[instance][pin] = net
+        moved = {(instance, pin) for instance, pin, net in self.rewired}
+        accepted = 0
+        rejected = 0
+        for net in sorted(self.substitutions):
+            if net not in drivers:
+                continue
+            gate, output = drivers[net]
+            master = masters[gate]
+            inputs = gate_inputs[gate]
+            candidates = {0: [], 1: []}
+            for pin in sorted(inputs):
+                others = sorted(other for other in inputs if other != pin)
+                for constant in (0, 1):
+                    table = self.truth_table(master, output, others, {pin: constant})
+                    for parity in (0, 1):
+                        wanted = table ^ ((1 << (1 << len(others))) - 1) if parity else table
+                        for choice in self.implementations(wanted, [inputs[other] for other in others]):
+                            candidates[parity].append(choice)
+                            break
+            pending = [(load, 0, 0) for load in self.base.loads.get(net, []) if load[0] != "" and load not in moved]
+            while pending:
+                load, parity, depth = pending.pop(0)
+                done = False
+                for index, (cofactor_master, pins) in enumerate(candidates[parity]):
+                    if cofactor_master is None:
+                        trial_net, trial_gate = pins[""], None
+                    else:
+                        trial_net = None
+                        trial_gate = (f"eco_gate_{len(self.gates)}", cofactor_master, anchors[gate], pins)
+                    if not checker.agrees(self, load, trial_net, trial_gate):
+                        rejected += 1
+                        continue
+                    if trial_gate is not None:
+                        name, cofactor_master, anchor, pins = trial_gate
+                        trial_net = self.new_net()
+                        self.gates.append((name, cofactor_master, anchor))
+                        self.connections.append((name, self.cells[cofactor_master].outputs()[0], trial_net))
+                        for pin, source in pins.items():
+                            self.connections.append((name, pin, source))
+                        candidates[parity][index] = (None, {"": trial_net})
+                    self.rewired.append((load[0], load[1], trial_net))
+                    checker.accept(self)
+                    accepted += 1
+                    done = True
+                    print(f"eco_patch: {load[0]}/{load[1]} leaves {net} for {trial_net}")
+                    break
+                if done or depth == 2 or not self.combinational(self.base, load[0]):
+                    continue
+                cell = self.cells[self.base.instances[load[0]][0]]
+                if len(cell.inputs()) != 1 or len(cell.outputs()) != 1:
+                    continue
+                inverting = self.truth_table(cell.name, cell.outputs()[0], cell.inputs()) == 1
+                buffered = self.base.pins[load[0]].get(cell.outputs()[0])
+                pending += [(other, parity ^ inverting, depth + 1) for other in self.base.loads.get(buffered, [])
+                            if other[0] != "" and other not in moved]
+        print(f"eco_patch: {accepted} load pins take a cofactor of their net's new function, "
+              f"{rejected} trials failed the simulation")
+
     def summary(self):
         masters = defaultdict(int)
         for name, master, anchor in self.gates:
@@ -769,6 +880,76 @@ class Patch:
             stream.write(f"set eco_removed {{{braced([[name] for name in self.removed])}}}\n")
 
 
+class Checker:
+    # the patched base against the patched synthesis on patterns of its own seeds. a trial changes
+    # one load pin, and only the fan-out of that pin is simulated again.
+    def __init__(self, eco, eco_simulator, eco_order, cells, keys, added, mask, seeds):
+        self.cells = cells
+        self.mask = mask
+        self.eco_ends = endpoints(eco, cells)
+        self.patterns = []
+        for seed in seeds:
+            shared = random_sources(keys | {(name, pin) for name in added for pin in eco.pins[name]}, seed)
+            eco_sources, unused = sources_of(eco, cells, shared, mask)
+            self.patterns.append((shared, eco_simulator.run(eco_sources, mask, order=eco_order)))
+
+    def accept(self, patch):
+        self.patched = patch.patched_netlist()
+        self.simulator = Simulator(self.patched, self.cells)
+        order = self.simulator.order()
+        self.position = {instance: index for index, instance in enumerate(order)}
+        self.ends = endpoints(self.patched, self.cells)
+        self.keys_of = defaultdict(list)
+        for key, net in self.ends.items():
+            if key in self.eco_ends:
+                self.keys_of[net].append(key)
+        self.values = []
+        for shared, eco_values in self.patterns:
+            sources, unused = sources_of(self.patched, self.cells, shared, self.mask)
+            self.values.append(self.simulator.run(sources, self.mask, order=order))
+
+    def combinational(self, instance):
+        cell = self.cells.get(self.patched.instances[instance][0])
+        return cell is not None and not cell.sequential and cell.outputs()
+
+    def agrees(self, patch, load, trial_net, trial_gate):
+        instance, pin = load
+        cone = set()
+        stack = [instance] if self.combinational(instance) else []
+        while stack:
+            current = stack.pop()
+            if current in cone:
+                continue
+            cone.add(current)
+            cell = self.cells[self.patched.instances[current][0]]
+            for output in cell.outputs():
+                net = self.patched.pins[current].get(output)
+                for user, unused in self.patched.loads.get(net, []):
+                    if user != "" and self.combinational(user):
+                        stack.append(user)
+        order = sorted(cone, key=self.position.get)
+        for (shared, eco_values), values in zip(self.patterns, self.values):
+            if trial_gate is None:
+                value = values.get(trial_net, 0)
+            else:
+                name, master, anchor, pins = trial_gate
+                evaluate, unused = self.simulator.function(master, self.cells[master].outputs()[0])
+                value = evaluate({gate_pin: values.get(net, 0) for gate_pin, net in pins.items()}, self.mask)
+            if load in self.eco_ends and value != eco_values.get(self.eco_ends[load], 0):
+                return False
+            if not order:
+                continue
+            changed = self.simulator.run(values, self.mask, order=order, pin_overrides={load: value})
+            for current in order:
+                cell = self.cells[self.patched.instances[current][0]]
+                for output in cell.outputs():
+                    net = self.patched.pins[current].get(output)
+                    for key in self.keys_of.get(net, []):
+                        if changed.get(net, 0) != eco_values.get(self.eco_ends[key], 0):
+                            return False
+        return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="connectivity of the routed database")
@@ -781,6 +962,7 @@ def main():
     base = Netlist(arguments.base)
     eco = Netlist(arguments.eco)
     masters = {entry[0] for entry in base.instances.values()} | {entry[0] for entry in eco.instances.values()}
+    masters |= set(COFACTOR_MASTERS)
     cells, missing = read_liberty(masters, arguments.platform)
     base.connect(cells)
     eco.connect(cells)
@@ -878,6 +1060,9 @@ def main():
             if cells[eco.instances[name][0]].directions.get(pin) == "input" and pin not in CLOCK_PINS:
                 patch.register_input(name, pin, net)
     patch.sweep()
+    checker = Checker(eco, eco_simulator, eco_order, cells, keys, added, mask, seeds=(4, 5))
+    checker.accept(patch)
+    patch.relax(checker)
     patch.summary()
 
     # the patched base against the patched synthesis, on patterns of another seed
