@@ -87,13 +87,16 @@ exec python3 $::env(BLOCK_DIR)/eco_patch.py $base_netlist $::env(ECO_SYNTH_NETLI
 source $patch_file
 
 array set new_cell {}
+# a register starts at its anchor, as a gate does: one left at the origin drew the counters' own
+# gates 40 um towards it in E15, and their nets went over the slew limit
 foreach entry $eco_registers {
-  lassign $entry name master
+  lassign $entry name master x y
   set twin [plan_scan_twin $master]
   if {$twin eq ""} {
     utl::error FLW 921 "eco: register $name is a $master, which has no scan twin"
   }
   set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  $inst setLocation $x $y
   set new_cell($name) $inst
 }
 foreach entry $eco_gates {

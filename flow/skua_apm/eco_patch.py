@@ -869,7 +869,8 @@ class Patch:
         def braced(items):
             return " ".join("{" + " ".join("{" + str(item) + "}" for item in entry) + "}" for entry in items)
         with open(path, "w") as stream:
-            stream.write(f"set eco_registers {{{braced(self.registers)}}}\n")
+            registers = [(name, master) + tuple(self.anchors[name] or (0, 0)) for name, master in self.registers]
+            stream.write(f"set eco_registers {{{braced(registers)}}}\n")
             gates = [(name, master, anchor[0] if anchor else 0, anchor[1] if anchor else 0)
                      for name, master, anchor in self.gates]
             stream.write(f"set eco_gates {{{braced(gates)}}}\n")
