@@ -76,7 +76,8 @@ foreach name $over {
 }
 puts "repair_vt: $swapped_for_slew drivers swapped for slew"
 
-# every change keeps its footprint and place
+# every change keeps its footprint and place. the threshold voltage pass can still size a cell up
+# (an INVx1 in E15), and such a change is left out of the swaps.
 set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -85,7 +86,8 @@ foreach inst [$block getInsts] {
   }
   if {$old_master($name) ne [$inst getMaster]} {
     if {[master_footprint $old_master($name)] ne [master_footprint [$inst getMaster]]} {
-      utl::error FLW 931 "repair_vt: $name changed its footprint"
+      puts "repair_vt: $name [[$inst getMaster] getName] left out, since its footprint differs from [$old_master($name) getName]"
+      continue
     }
     lappend swaps [list $name [[$inst getMaster] getName]]
   }
