@@ -313,3 +313,85 @@ afterwards; the machine was then shut down before the route ended. E12 has
 no routed or signed-off figure, and its logs and databases went with the
 machine. The ECO revision's figures in the README and ``signoff/pending``
 stay E11's.
+
+E13 to E15: the ECO on R19's database
+-------------------------------------
+
+R19's build folder held its full base build, so the ECO stage could start
+from R19's hand-off database directly. E13, ``make eco`` at ``b0d3a9a``,
+was stopped in its synthesis after eight minutes to try a rewrite of the
+patch first, and left no result.
+
+E14 tried the rewrite of E3 once more at ``5a531c8``: the lane and scan
+grants pass the receive check on the receive request and the walker's turn
+alone (each of them is asked for only while the walker requests), and the
+firmware grant keeps the base's function. yosys ``equiv_simple`` and
+``equiv_induct`` proved every output and the loss counter equal to the
+first patch, and the ECO configuration's lock, design, bench, coverage and
+mutant checks passed on it. As in E3, its synthesis restructured the
+crossbar's address selects, and ``eco_patch.py`` stopped::
+
+  eco_patch: 12 registers, 539 gates, 68 nets driven anew, 2 split, 19 load pins rewired, 5 gates removed
+  eco_patch: 3 endpoints differ after the patch
+
+The rewrite was reverted (``e766287``), and E15 ran the first patch at that
+commit, 77 minutes up to its last round::
+
+  eco:   cells added 113, moved 1, resized 117
+  eco:   nets routed again 204, detailed route 1344 s
+  eco:   slack patched and placed, estimated: setup -256.5 ps, hold -36.6 ps
+  eco:   slack after repair, estimated: setup -33.4 ps, hold -36.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of E15
+     - Setup (ps)
+     - Hold (ps)
+     - Route violations after
+   * - ECO route of the changed nets (pass 10)
+     -
+     -
+     - 16
+   * - round eco2, SS, extracted before it
+     - -127.5
+     - -26.0
+     - 2 (48 nets)
+   * - round eco3, FF, extracted before it
+     - 132.4 (FF)
+     - -22.2
+     - 1 (10 nets)
+   * - round eco4, SS, extracted before it
+     - -107.1
+     - 9.2
+     -
+   * - round eco4, after its threshold voltage pass
+     - -42.7 (21 endpoints)
+     -
+     -
+
+The eco2 round read +11.0 ps from its placement estimates of the nets it
+changed, and the extraction after its route gave -107.1 ps, the same gap
+that R18's repair rounds showed. Every worst path still runs from a lane's
+state or QP register through the walker request gates of the patch into a
+template memory's write data (``u_tpl3`` ``wd_in``). Two nets stayed over
+the slew limit at SS (430 and 348 ps): the counters' increment gates sat at
+(95, 90) um, 40 um from the arbiters, because the new registers were
+created at the origin and drew their own gates towards it during the first
+placement. The eco4 round then stopped with FLW-0931, since its threshold
+voltage pass had sized one INVx1 up, which the round does not allow.
+
+Three changes followed, all for the next run:
+
+- ``eco_patch.py`` relaxes the patch. A load of a net driven anew that
+  sees the new function only while one input of the net's new gate is
+  constant takes that gate's cofactor instead, through up to two buffers or
+  inverters, each change simulated on two seeds of its own. On R19's
+  netlists, 20 load pins (the lanes' and the scan's grants) leave the
+  walker request gates for 6 new gates that need only the walker's turn and
+  the receive request (107 gates in all, 2,116 trials rejected by the
+  simulation).
+- Each new register starts at its anchor, as the gates do.
+- ``repair_vt.tcl`` leaves a cell that its pass sizes up out of the swaps
+  instead of stopping; the base's fifth round, which sized none, is redone
+  by the stage hash.
