@@ -761,9 +761,10 @@ class Patch:
         # a load of a substituted net that sees the new function only while one input of the net's
         # new gate holds a constant takes that gate's cofactor instead: a lane's grant is asked for
         # only while the walker requests, so it needs the walker's turn but not its request, which
-        # arrives late from the lanes. the loads of buffers and inverters on the net are tried in
-        # turn where the buffer's own load is not. the checker simulates each change against the
-        # patched synthesis, and the sign-off equivalence proves the result.
+        # arrives late from the lanes. past buffers and inverters the loads of their outputs are
+        # tried in turn, and past one other gate its loads, each from a copy of that gate on the
+        # cofactor. the checker simulates each change against the patched synthesis, and the
+        # sign-off equivalence proves the result.
         drivers = {}
         gate_inputs = defaultdict(dict)
         masters = {name: master for name, master, anchor in self.gates}
@@ -776,6 +777,7 @@ class Patch:
             else:
                 gate_inputs[instance][pin] = net
         moved = {(instance, pin) for instance, pin, net in self.rewired}
+        built = {}
         accepted = 0
         rejected = 0
         for net in sorted(self.substitutions):
@@ -794,42 +796,66 @@ class Patch:
                         for choice in self.implementations(wanted, [inputs[other] for other in others]):
                             candidates[parity].append(choice)
                             break
-            pending = [(load, 0, 0) for load in self.base.loads.get(net, []) if load[0] != "" and load not in moved]
+            # a pending load: the load pin, the parity of the buffers and inverters before it, their
+            # count, and the gate to copy on the way (its instance and the pin that sees the net)
+            pending = [(load, 0, 0, None) for load in self.base.loads.get(net, []) if load[0] != "" and load not in moved]
             while pending:
-                load, parity, depth = pending.pop(0)
+                load, parity, depth, copied = pending.pop(0)
+                if load in moved:
+                    continue
                 done = False
-                for index, (cofactor_master, pins) in enumerate(candidates[parity]):
+                for cofactor_master, pins in candidates[parity]:
+                    chain = []
                     if cofactor_master is None:
-                        trial_net, trial_gate = pins[""], None
+                        source = pins[""]
                     else:
-                        trial_net = None
-                        trial_gate = (f"eco_gate_{len(self.gates)}", cofactor_master, anchors[gate], pins)
-                    if not checker.agrees(self, load, trial_net, trial_gate):
+                        key = (cofactor_master, tuple(sorted(pins.items())))
+                        source = built.get(key)
+                        if source is None:
+                            chain.append((cofactor_master, pins))
+                            source = "@0"
+                    trial_net = source
+                    if copied is not None:
+                        instance, seen = copied
+                        copy_pins = {name: net_name for name, net_name in self.base.pins[instance].items()
+                                     if self.cells[self.base.instances[instance][0]].directions.get(name) == "input"}
+                        copy_pins[seen] = source
+                        chain.append((self.base.instances[instance][0], copy_pins))
+                    if not checker.agrees(load, trial_net, chain):
                         rejected += 1
                         continue
-                    if trial_gate is not None:
-                        name, cofactor_master, anchor, pins = trial_gate
-                        trial_net = self.new_net()
-                        self.gates.append((name, cofactor_master, anchor))
-                        self.connections.append((name, self.cells[cofactor_master].outputs()[0], trial_net))
-                        for pin, source in pins.items():
-                            self.connections.append((name, pin, source))
-                        candidates[parity][index] = (None, {"": trial_net})
+                    outputs = []
+                    for chain_master, chain_pins in chain:
+                        name = f"eco_gate_{len(self.gates)}"
+                        output_net = self.new_net()
+                        self.gates.append((name, chain_master, anchors[gate]))
+                        self.connections.append((name, self.cells[chain_master].outputs()[0], output_net))
+                        for pin, source_net in chain_pins.items():
+                            self.connections.append((name, pin, outputs[int(source_net[1:])] if source_net.startswith("@")
+                                                     else source_net))
+                        outputs.append(output_net)
+                        if chain_master == cofactor_master and source == "@0" and len(outputs) == 1:
+                            built[(cofactor_master, tuple(sorted(pins.items())))] = output_net
+                    trial_net = outputs[-1] if outputs else trial_net
                     self.rewired.append((load[0], load[1], trial_net))
+                    moved.add(load)
                     checker.accept(self)
                     accepted += 1
                     done = True
-                    print(f"eco_patch: {load[0]}/{load[1]} leaves {net} for {trial_net}")
+                    print(f"eco_patch: {load[0]}/{load[1]} leaves {net} for {trial_net}, {len(chain)} new gates")
                     break
-                if done or depth == 2 or not self.combinational(self.base, load[0]):
+                if done or not self.combinational(self.base, load[0]):
                     continue
                 cell = self.cells[self.base.instances[load[0]][0]]
-                if len(cell.inputs()) != 1 or len(cell.outputs()) != 1:
+                if len(cell.outputs()) != 1 or cell.outputs()[0] not in self.base.pins[load[0]]:
                     continue
-                inverting = self.truth_table(cell.name, cell.outputs()[0], cell.inputs()) == 1
-                buffered = self.base.pins[load[0]].get(cell.outputs()[0])
-                pending += [(other, parity ^ inverting, depth + 1) for other in self.base.loads.get(buffered, [])
-                            if other[0] != "" and other not in moved]
+                after = self.base.pins[load[0]][cell.outputs()[0]]
+                loads = [other for other in self.base.loads.get(after, []) if other[0] != "" and other not in moved]
+                if len(cell.inputs()) == 1 and copied is None and depth < 2:
+                    inverting = self.truth_table(cell.name, cell.outputs()[0], cell.inputs()) == 1
+                    pending += [(other, parity ^ inverting, depth + 1, None) for other in loads]
+                elif copied is None and len(loads) <= 8:
+                    pending += [(other, parity, depth, (load[0], load[1])) for other in loads]
         print(f"eco_patch: {accepted} load pins take a cofactor of their net's new function, "
               f"{rejected} trials failed the simulation")
 
@@ -913,7 +939,7 @@ class Checker:
         cell = self.cells.get(self.patched.instances[instance][0])
         return cell is not None and not cell.sequential and cell.outputs()
 
-    def agrees(self, patch, load, trial_net, trial_gate):
+    def agrees(self, load, trial_net, trial_gates):
         instance, pin = load
         cone = set()
         stack = [instance] if self.combinational(instance) else []
@@ -930,12 +956,14 @@ class Checker:
                         stack.append(user)
         order = sorted(cone, key=self.position.get)
         for (shared, eco_values), values in zip(self.patterns, self.values):
-            if trial_gate is None:
-                value = values.get(trial_net, 0)
-            else:
-                name, master, anchor, pins = trial_gate
+            value = values.get(trial_net, 0)
+            outputs = []
+            for master, pins in trial_gates:
                 evaluate, unused = self.simulator.function(master, self.cells[master].outputs()[0])
-                value = evaluate({gate_pin: values.get(net, 0) for gate_pin, net in pins.items()}, self.mask)
+                arguments = {gate_pin: outputs[int(net[1:])] if net.startswith("@") else values.get(net, 0)
+                             for gate_pin, net in pins.items()}
+                value = evaluate(arguments, self.mask)
+                outputs.append(value)
             if load in self.eco_ends and value != eco_values.get(self.eco_ends[load], 0):
                 return False
             if not order:
