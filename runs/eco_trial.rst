@@ -395,3 +395,24 @@ Three changes followed, all for the next run:
 - ``repair_vt.tcl`` leaves a cell that its pass sizes up out of the swaps
   instead of stopping; the base's fifth round, which sized none, is redone
   by the stage hash.
+
+E16: the relaxed patch, stopped in its route
+--------------------------------------------
+
+``make eco`` at ``8926b2c`` (the first relaxation, registers at their
+anchors, the threshold voltage round that leaves size changes out). With
+20 load pins on the cofactors the placed patch stood at -120.9 ps against
+E15's -256.5, and the stage's repair reached +1.7 ps by its own estimate
+in two rounds with 12 held cells in another threshold voltage::
+
+  eco_patch: 12 registers, 107 gates, 10 nets driven anew, 2 split, 35 load pins rewired, 0 gates removed
+  eco: round 1: ... setup -15.6 ps
+  eco: round 2: ... setup 1.7 ps
+  eco: 119 cells added, 0 moved, 7 resized
+  eco: 206 nets to route again
+
+The placed worst path still ran through one new gate of the AV2 bank's
+arbiter (``eco_gate_29``) into an AO221 of the write select, a load that
+needs the new function but whose own loads do not. E16 was stopped in
+pass 8 of its detailed route, so that the next run could take the
+relaxation one gate further (``94a16bf``: 29 load pins, 118 gates).

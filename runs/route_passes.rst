@@ -817,3 +817,21 @@ The failed clock check failed ``make signoff-base``, and ``make signoff``
 stopped before the ECO revision. ``make route-image`` made
 ``routed_r19.png`` from R19's final database, and ``make pin-order`` wrote
 ``doc/south_pins.csv`` again with no change.
+
+R20: R19's fifth repair round redone
+------------------------------------
+
+Commit ``8926b2c`` changed ``flow/skua_apm/repair_vt.tcl`` (a cell that its
+pass sizes up is left out of the swaps instead of stopping the round), so
+the stage hash cleaned the base's fifth repair round and the steps after it
+in R19's build folder, and ``make eco`` redid them. The round swapped the
+same 8 cells as in R19 and sized none up; the final database and netlist
+came out byte for byte equal to R19's, and only the GDS file was written
+again. ``make signoff-base`` then ran on it::
+
+  SIGNOFF PASS skua_apm: 28 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+  runs/signoff.csv: no line changed
+  flow/check_floorplan.py, scan shift (16 chains, 1,912 cycles), four-state reset: pass
+  flow/check_clocks.tcl: 49.1 ps at the slow corner (u_tx1.rsp_template[61]): fail
