@@ -416,3 +416,92 @@ arbiter (``eco_gate_29``) into an AO221 of the write select, a load that
 needs the new function but whose own loads do not. E16 was stopped in
 pass 8 of its detailed route, so that the next run could take the
 relaxation one gate further (``94a16bf``: 29 load pins, 118 gates).
+
+E17: the relaxed patch on R19's database, routed and signed off
+---------------------------------------------------------------
+
+``make eco`` at ``94a16bf`` on R19's hand-off database (R20's, byte for
+byte), 102 minutes, then the sign-off steps of ``make signoff-eco`` run one
+by one (``signoff run signoff/skua_apm_eco.toml --record``, the floorplan
+check, the clock check at both corners). The patch was 12 registers and 118
+gates, with 29 load pins on cofactors of the rule::
+
+  eco:   cells added 130, moved 0, resized 1
+  eco:   nets routed again 228, detailed route 1500 s
+  eco:   slack patched and placed, estimated: setup -58.8 ps, hold -50.6 ps
+  eco:   slack after repair, estimated: setup 1.7 ps, hold -50.6 ps
+  eco cells: 160 added, 5 moved, 419 resized in place, 0 removed; added, moved and removed 165, at most 200
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of E17
+     - Setup (ps)
+     - Hold (ps)
+     - Route violations after
+   * - ECO route of the changed nets
+     -
+     -
+     - 0 after pass 10
+   * - round eco2, SS, extracted before it
+     - -583.2
+     - -23.2
+     - 4 (82 nets, 1,781 s)
+   * - round eco3, FF, extracted before it
+     - 119.6 (FF)
+     - -24.2
+     - (28 nets)
+   * - round eco4, SS, extracted before it
+     - -133.8
+     - 10.4
+     -
+   * - round eco4, after its threshold voltage pass (159 swaps kept, 6 size changes left out)
+     - 5.3 (with the 6 left out)
+     -
+     -
+   * - sign-off
+     - -25.4 (19 endpoints)
+     - -13.2 at FF (5 endpoints)
+     - none
+
+The extraction after the ECO route gave -583.2 ps and slews up to 869 ps:
+the new loss counters take their scan inputs from registers up to 93 um
+away and drive the scan inputs of others, and those registers' outputs are
+functional nets, whose loads all saw the long wires. The eco2 round's
+slew repair and buffers took these back. Sign-off::
+
+  SIGNOFF FAIL skua_apm_eco (not signed off): 23 passed; failed: routing, drc, lvs;
+  open: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+  routing, drc, lvs: no violation, marker or short; each failed only because its
+       pending row no longer had anything to hold, and the rows were removed
+  frozen, equiv, gatesim, bench (loaded failover 4,109 cycles against 4,628), coverage,
+       mutants, ir, power (91.1 mW): pass; goals: eco_cells 165 against 200
+  setup: -25.4 ps at SS, u_walker.gen_lane[0].u_lane.qpn[0] to u_xbar.u_st2.u_mem addr_in[4];
+       19 of 23,357 endpoints, 204.5 ps in all
+  hold: -13.2 ps at FF, u_walker.gen_lane[2].u_lane.qpn[2] to u_xbar.u_av2.u_mem addr_in[0];
+       5 endpoints, 40.6 ps in all
+  electrical: 3 pins over 320 ps at SS (441 ps at eco_gate_60/A2, a two-pin net from the new
+       AND3x1 eco_gate_62), 1 at TT
+  clocks: port registers within 56.1 ps of the mean at SS (58.8 ps): pass; clock slew at TT
+       89.9 ps at 24 pins of clknet_leaf_30 (32 sinks, one of them a new loss counter)
+
+  flow/check_floorplan.py: pass (chains 457 to 458 and 83)
+  scan shift on the final netlist (in make eco): pass, 16 chains, 1,912 cycles
+  flow/check_clocks.tcl: 49.2 ps at the slow corner, 51.6 ps at the fast one (bound 30): fail
+
+Against E11, setup went from -150.7 to -25.4 ps, hold from -43.5 to -13.2
+ps, and the routing, DRC and LVS misses are gone. The remaining setup
+paths run from the lanes' QP registers through the receive grant, which
+needs the rule's full function, into the memories' addresses. The clock
+slew at TT is new: the leaf that a new counter joined now reaches it over a
+long wire. ``make views VIEWS=build/skua_apm_eco`` then wrote the ECO
+revision's hand-off views from this database.
+
+Not tried yet, and each a cause read from E17: the counters could join
+clock leaves and chains by wire length rather than by chain length alone
+(the project keeps chains within one flop of each other, which sends 6 of
+the 12 counters more than 40 um away); the last round could keep a size
+change when its cell stays legal in place; the receive grant's address
+paths could take the rule through a copy of the address select for the
+lane's own rows.
