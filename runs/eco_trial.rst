@@ -456,7 +456,7 @@ gates, with 29 load pins on cofactors of the rule::
      - 10.4
      -
    * - round eco4, after its threshold voltage pass (159 swaps kept, 6 size changes left out)
-     - 5.3 (with the 6 left out)
+     - 5.3 by its own timing, which still counted the 6 size changes left out
      -
      -
    * - sign-off
