@@ -365,8 +365,11 @@ path keeps at least that margin, and the outputs' hold slack against their
 budgets is 35.8 ps at FF. Run R17r, before the last repair rounds, missed
 hold by 0.12 ps at FF on one input (``s_axi_awvalid``), and its outputs had
 35.3 ps at FF (``u_tx0.data_qpn[2]`` to ``scan_out[1]``), 53.1 ps at TT and
-77.9 ps at SS. The ECO revision's last sign-off (run E11, on R17r's
-database) missed hold at that same input by 0.1 ps at FF. Hold across the
+77.9 ps at SS. The ECO revision's last sign-off (run E17, on R19's
+database) met hold at every input and output, and missed it by 13.2 ps at
+FF on five internal paths into the AV2 memory's address, with its output
+paths at 80.2 ps at SS (``u_tx0.data_qpn[2]`` to ``scan_out[1]``) and
+53.5 ps at TT. Hold across the
 boundary is judged in flat timing with each revision's netlist and SPEF,
 because the Liberty models overstate the earliest clock-to-output (Hand-off
 views).

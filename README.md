@@ -25,35 +25,35 @@ rounds on the routed database of run R15 (`make signoff-base` from an
 empty build folder, flow of commit `b101c9a`), with the post-route repair
 of commits `3bb2bfb` to `49a2323`, then `make FINAL=repair signoff-base`,
 which ran `signoff run signoff/skua_apm.toml --record` whole and the
-project's own checks (`runs/route_passes.rst`, R15 and R18r). The ECO
-revision's come from run E11: `make eco` at commit `ba72ea1` on R17r's
-database, then the sign-off steps of `make signoff-eco`
-(`runs/eco_trial.rst`, E11). The ECO on R18r's database (E12) did not end:
-its machine was shut down during its detailed route. `runs/signoff.csv`
-holds R19's recorded figures, equal to R18r's, and E11's. The flow and constraint files of
-commit `d586cce` are those of R18r's last round. Records of every run:
-`runs/README.rst`.
+project's own checks (`runs/route_passes.rst`, R15 and R18r). Run R20
+(`make signoff-base` at commit `8926b2c` on R19's build, whose fifth repair
+round the stage hash redid with a byte-equal database) gave the same
+verdict and figures. The ECO revision's come from run E17: `make eco` at
+commit `94a16bf` on R19's database, then the sign-off steps of `make
+signoff-eco` run one by one (`runs/eco_trial.rst`, E17). `runs/signoff.csv`
+holds R19's recorded figures, equal to R18r's and R20's, and E17's. Records
+of every run: `runs/README.rst`.
 
-| target | limit | base revision (R19 = R18r, sign-off) | ECO revision (E11, sign-off) |
+| target | limit | base revision (R19 = R18r = R20, sign-off) | ECO revision (E17, sign-off) |
 |---|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +1.68 ps (+96.1 at TT, +135.6 at FF; R15 before the repair: -38.8 ps) | -150.7 ps, 343 endpoints, 14.15 ns in all |
-| hold, every corner | slack >= 0 | +5.38 ps at SS, +4.96 at TT, +3.22 at FF | -26.5 ps at SS, -36.2 at TT, -43.5 at FF (up to four new loss counters' scan inputs, and at FF one input path of the base) |
-| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 53.2 ps at SS, 50.2 at TT, 48.3 at FF (pass); `flow/check_clocks.tcl`: 49.1 ps slow, 47.4 ps fast (over the project's 30 ps) | 68.0 ps at SS (26 of 6,869), 52.5 at TT, 48.4 at FF; `flow/check_clocks.tcl`: 54.3 ps slow, 47.4 ps fast |
-| clock slew at TT | at most 60 ps | 40.3 ps (pass) | 47.7 ps (pass) |
-| signal slew and capacitance | at most 320 ps | no pin over (pass) | 20 pins over at SS, worst 441 ps |
-| routing, DRC, LVS | clean | clean (pass; the deck drew 89 of the die's 442 windows) | 23 routing violations, 4 DRC markers, 4 shorts at the new gates |
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +1.68 ps (+96.1 at TT, +135.6 at FF; R15 before the repair: -38.8 ps) | -25.4 ps, 19 endpoints, 204.5 ps in all (E11: -150.7 ps) |
+| hold, every corner | slack >= 0 | +5.38 ps at SS, +4.96 at TT, +3.22 at FF | +10.4 ps at SS, +8.2 at TT, -13.2 at FF (5 endpoints, lanes' QP registers to the AV2 memory's address) |
+| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 53.2 ps at SS, 50.2 at TT, 48.3 at FF (pass); `flow/check_clocks.tcl`: 49.1 ps slow, 47.4 ps fast (over the project's 30 ps) | 56.1 ps at SS, 55.2 at TT, 54.6 at FF (pass); `flow/check_clocks.tcl`: 49.2 ps slow, 51.6 ps fast |
+| clock slew at TT | at most 60 ps | 40.3 ps (pass) | 89.9 ps at 24 pins of one leaf that a new counter joined |
+| signal slew and capacitance | at most 320 ps | 3 pins over at SS (worst 441 ps), 1 at TT |
+| routing, DRC, LVS | clean | clean (pass; the deck drew 89 of the die's 442 windows) | clean (pass) |
 | header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) | 4 cycles |
 | 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles (bench `workload`) | 1,549 cycles |
 | failover under a receive check on one bank each cycle | ECO revision: at most 4,628 cycles | not bounded (listed) | 4,109 cycles (pass) |
-| ECO cells added and moved | at most 200 | - | 114 (113 added, 1 moved; pass) |
+| ECO cells added and moved | at most 200 | - | 165 (160 added, 5 moved; pass) |
 | frozen ports, pins, pin order, outline, clock tree | unchanged from the base | - | pass (the 12 new loss counters excepted) |
-| SLVT share of cells | at most 35% | 8.0% of 55,635 cells | 8.2% of 55,716 cells |
+| SLVT share of cells | at most 35% | 8.0% of 55,635 cells | 8.8% of 55,795 cells |
 | outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 | the same |
 | starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 55.0% after routing | the same start |
-| cells and macros | about 50,000 and 13 | 55,757 (41,276 after synthesis), 13 | 55,838, 13 |
+| cells and macros | about 50,000 and 13 | 55,757 (41,276 after synthesis), 13 | the base's and 160 added, 13 |
 | hold buffers | (project: as few as the skew allows) | 2,835 at the clock tree stage, 558 at global route, 20 in the repair | the base's |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | the same |
-| power | from the workload | 91.0 mW over the failover window | 91.0 mW |
+| power | from the workload | 91.0 mW over the failover window | 91.1 mW |
 | static IR drop | at most 3% per rail | 2.34% (pass) | 2.34% (pass) |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) | pass on the patched RTL |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) | pass on the patched RTL |
@@ -64,11 +64,12 @@ commit `d586cce` are those of R18r's last round. Records of every run:
 skua-apm is **not signed off** as a design: the ECO revision is not
 signed off, and the base revision's own clock check is open. The base
 revision passes the sign-off command, `SIGNOFF PASS` in run R19, a `make
-signoff` from an empty build folder at commit `d586cce`.
+signoff` from an empty build folder at commit `d586cce`, and again in R20
+at commit `8926b2c`.
 
 The last sign-off runs gave these verdicts, as they came:
 
-- Base revision, R19 (and R18r before it, with the same figures):
+- Base revision, R19 (and R18r before it and R20 after it, with the same figures):
   `SIGNOFF PASS skua_apm: 28 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults, record`. Of the project's own
   checks in `make signoff-base`, the floorplan and scan check, the scan
@@ -77,12 +78,14 @@ The last sign-off runs gave these verdicts, as they came:
   against the project's 30 ps), so the make target failed, and `make
   signoff` stopped there: R19 did not build the ECO revision. With
   `make -k signoff` make would go on to it; that was not run.
-- ECO revision, E11: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
-  passed; failed: routing, drc, lvs, slack, clocks, electrical`. Each is now
-  listed in `signoff/pending`. The ECO stage has changed since (repair
-  rounds after its route, free sites beside each new cell, a count of cells
-  against the budget); its run on R18r's database (E12) did not end, and
-  it has not run on R19's.
+- ECO revision, E17: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
+  passed; failed: routing, drc, lvs; open: slack, clocks, electrical`.
+  Routing, DRC and LVS failed only because their pending rows from E11 no
+  longer held anything (no violation, marker or short); the rows are
+  removed. Slack, clocks and electrical are listed in `signoff/pending`
+  with E17's figures. Of the project's own checks, the floorplan and scan
+  check and the scan shift simulation passed, and the clock check failed
+  (49.2 and 51.6 ps against 30 ps).
 
 This is a flat block, so flat timing across a hierarchy does not apply.
 Release 1.0 has not been made: the ECO revision is not signed off, and no
@@ -94,8 +97,8 @@ Closed:
   `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`; no RTL
   change since. The ECO revision's RTL is a patch in `eco/`.
 - The self-checking testbench: eleven runs pass on the RTL and on the
-  synthesized netlist, and sign-off's gate simulation passed on R18r's and
-  E11's final netlists. The walks run also covers review finding R3-3 (three
+  synthesized netlist, and sign-off's gate simulation passed on R18r's, R20's,
+  E11's and E17's final netlists. The walks run also covers review finding R3-3 (three
   ports falling late in a walk): the walk ends within 660 + N cycles of the
   last join, measured 647 (`doc/specification.rst`, Failover).
 - Coverage 99.6% of lines and 99.4% of branches, with no exclusion; every
@@ -108,13 +111,13 @@ Closed:
   The macro row keeps 16 um channels and gets its width back from 1 um gaps
   and a 20.3 um west strip (`runs/outline_50.rst`);
   `flow/check_floorplan.py` holds the aspect to 1.5 to 1.7 and the
-  starting utilization to 49.5% or more, and passed on R18r's and E11's
+  starting utilization to 49.5% or more, and passed on R19's and E17's
   final databases.
 - Scan: 16 chains (15 of 457 to 458 flops on core_clk, one of 83 on
   cfg_clk), each scan port behind its own buffer, restitched along the
   clock leaves at the clock tree stage (`runs/scan_by_leaf.rst`); the scan
-  shift simulation passes on the placed netlist in CI and on R18r's and
-  E11's final netlists.
+  shift simulation passes on the placed netlist in CI and on R19's and
+  E17's final netlists.
 - Base revision, every sign-off check (R18r). Setup went from -38.8 ps
   (R15) to +1.68 ps and hold to +3.22 ps at FF over five repair rounds,
   each routing only the nets it changed: two at both corners on the flow's
@@ -131,23 +134,28 @@ Closed:
   slew and capacitance limits, port registers within 53.2 ps of the mean
   (58.8 ps), clock slew 40.3 ps at TT, IR drop 2.34% and 91.0 mW.
 - ECO revision: the frozen check (ports, pins, pin order, outline, clock
-  tree), the cell budget (114 of 200), the loaded failover bound (4,109
+  tree), the cell budget (165 of 200), the loaded failover bound (4,109
   cycles against 4,628), bench, coverage, mutants, equivalence with the
-  patched RTL's synthesis, gate simulation, IR drop and power pass in E11's
-  sign-off; the floorplan and scan check passes on its final database.
+  patched RTL's synthesis, gate simulation, routing, DRC, LVS, IR drop and
+  power pass in E17's sign-off; the floorplan and scan check passes on its
+  final database. The stage's patch generator gives the lanes' and the
+  scan's grants, which are asked for only while the walker requests, the
+  aging rule's cofactor on the walker's turn, so that the lanes' late
+  requests no longer pass through the rule's gates (29 load pins, 11 gates;
+  `runs/eco_trial.rst`, E16 and E17); the sign-off equivalence proves the
+  result.
 - Hand-off views: `make views` wrote both revisions' LEF abstracts, Liberty
   (SS, TT, FF, one session each), SPEF of each corner and the SDC of both
-  modes, from R17r's and E11's final databases, into `build/skua_apm` and
+  modes, from R19's and E17's final databases, into `build/skua_apm` and
   `build/skua_apm_eco` (not committed); these are the steps of `make
-  handoff` after `make eco`. They were not written from R18r's or R19's
-  database.
+  handoff` after `make eco`.
 - South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
   from R13's final database and written again unchanged from R15's,
   R17r's and R19's (604 pins, 151 a port).
 
 Open (each is listed in `signoff/pending` with its figure):
 - The project's clock check, both revisions: port registers 49.1 ps from
-  the mean at the slow corner in R18r (54.3 ps in E11) against the
+  the mean at the slow corner in R18r and R19 (49.2 ps in E17) against the
   project's 30 ps; sign-off's own bound of 58.8 ps holds in R18r. Three
   attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
   `runs/clock_gate_clones.rst`), a balance of the port register leaves at
@@ -155,30 +163,29 @@ Open (each is listed in `signoff/pending` with its figure):
   placement estimate's balance), and the same balance at global route (R12:
   stopped with EST-0104, whose cause is in `runs/clock_slew.rst`).
   `flow/skua_apm/port_leaves.tcl` is not in the flow.
-- ECO port register spread at sign-off: 68.0 ps at SS in E11, which was made
-  on R17r's database (67.8 ps there); R18r's repair brought the base to
-  53.2 ps, and the ECO has not been signed off on R18r's.
-- ECO setup: -150.7 ps in E11. The aging patch puts five gate levels (about
-  300 ps) on the walker request into the lane write grants; the ECO stage's
-  threshold voltage swaps and sizing within the cell budget recover part of
-  it (-255.6 ps patched to -33.6 ps by its own estimate in E11, -33.4 ps in
-  E12), and the rest shows once the changed nets are extracted; the repair
-  rounds after the route that the stage now has were not run to their end.
-  A rewrite of the arbiter that keeps the walker request OR off the grants
-  (E3) made the patch 509 cells.
-- ECO hold: -43.5 ps at FF on the new loss counters' scan inputs in E11.
-  To keep the chains within one flop of each other, each counter joins one
-  of the shortest chains, up to 93 um away on another clock leaf; the stage
-  now repairs hold at FF after its route, not yet run to its end.
-- ECO routing, DRC and LVS: 23 violations, 4 markers and 4 shorts among the
-  new gates near (127, 118) um in E11 (the stage now leaves a free site each
-  side of every new cell); ECO slew: 20 pins over at SS on the scan enable
-  nets that the counters joined.
+- ECO setup and hold: -25.4 ps at SS (19 endpoints) and -13.2 ps at FF (5
+  endpoints) in E17, both from the lanes' QP registers into the memories'
+  addresses through the receive grant, which needs the rule's full
+  function. A rewrite of the arbiter's RTL that keeps the walker request
+  off the grants (E3, E14) makes the patch over 500 gates, since its
+  synthesis restructures the address selects.
+- ECO clock slew at TT: 89.9 ps at 24 pins of the clock leaf that one new
+  loss counter joined, against 60 ps. ECO slew: 3 pins over at SS (worst
+  441 ps) and 1 at TT. To keep the chains within one flop of each other,
+  6 of the 12 counters join chains more than 40 um away, and their scan
+  wires load functional nets; the stage's repair rounds buffer most of
+  them within the cell budget.
 - Receive load bound of the base revision, and the aging run: the base
   keeps the receive check ahead of the walker (review finding DR-6); both
   belong to the ECO revision.
 
 ## Rebuild
+
+A `make signoff` of both revisions from an empty build folder takes about
+7 hours on this machine (R19's 5 h 20 min for the base, and about 1 h 45
+min for the ECO stage and its sign-off, E17), longer than one working
+session can hold with its records; release 1.0 needs that run from a clean
+checkout of one commit, and it has not been made.
 
 Run R19, `make signoff` in a clean clone of commit `d586cce` from an empty
 build folder (8 threads, 14 for the detailed route and the repair's
@@ -193,10 +200,10 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in a clean clone, with an empty HOME, of commit `d586cce`, which has
-every flow, constraint and test file of the latest commit; the commits
-after it change only the README, `doc/integration.rst`, `runs/` and the
-text of one row of `signoff/pending`.
+steps in 15 minutes in a clean clone, with an empty HOME, of commit
+`25b227d`, which has every flow, constraint and test file of the latest
+commit; the commits after it change only the README, `runs/` and the rows
+of `signoff/pending` for the ECO revision.
 
 ## Layout of the repository
 
@@ -240,7 +247,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make route-image` | picture of the final database with its wires (of the variant that `FINAL` names) |
 | `make handoff-files` | copies the netlists, database and GDS that `signoff/skua_apm.toml` names into `build/skua_apm` |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's RTL and testbench: the patches in `eco/` applied to a copy in `build/eco`, and its bench |
-| `make eco` | the ECO revision's layout on the base revision's final database (`FINAL`), into `build/skua_apm_eco`: the patched RTL's synthesis, the patch placed beside its arbiters with a free site each side of every new cell, its registers on existing clock leaves and in the shortest scan chains, setup repair by threshold voltage and size in up to three rounds within 200 cells added or moved, a detailed route of the changed nets, then repair rounds at SS and at FF on its extraction and a threshold voltage round, `flow/eco_cells.tcl` (cells added, moved and removed against the 200-cell budget), fill, final report, GDS and the scan shift simulation on its final netlist |
+| `make eco` | the ECO revision's layout on the base revision's final database (`FINAL`), into `build/skua_apm_eco`: the patched RTL's synthesis, the patch (`flow/skua_apm/eco_patch.py`, with the grants that need only the walker's turn on the rule's cofactors) placed beside its arbiters with a free site each side of every new cell, its registers on existing clock leaves and in the shortest scan chains, setup repair by threshold voltage and size in up to three rounds within 200 cells added or moved, a detailed route of the changed nets, then repair rounds at SS and at FF on its extraction and a threshold voltage round, `flow/eco_cells.tcl` (cells added, moved and removed against the 200-cell budget), fill, final report, GDS and the scan shift simulation on its final netlist |
 | `make handoff` | the hand-off views of both revisions (LEF abstract, Liberty and SPEF at SS, TT and FF, SDC of each mode) beside their netlist, database and GDS, then the south-edge pin order |
 | `make pin-order` | `doc/south_pins.csv` from the final database |
 | `make signoff` | both revisions: `make signoff-base` builds to GDS and runs the post-route repair (`FINAL=repair`, the default; `FINAL=base` takes the detailed route's result), runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners); `make signoff-eco` builds the ECO revision on that database (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it |
