@@ -352,10 +352,16 @@ pin-order:
 CHECK_CLOCKS = CHECK_ODB=$(HANDOFF)/final.odb CHECK_SDC=constraints/skua_apm_func.sdc \
 	CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef openroad -exit -no_init flow/check_clocks.tcl
 
-# both revisions; each sign-off run records its figures in runs/signoff.csv
+# both revisions; each sign-off run records its figures in runs/signoff.csv. the ECO revision is
+# built and signed off even where the base revision's checks fail (R19 stopped after the base's
+# clock check), and the target fails when either does.
 .PHONY: signoff-base signoff-eco
 
-signoff: signoff-base signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
 
 signoff-base: handoff-files
 	status=0; \

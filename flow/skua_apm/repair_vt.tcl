@@ -34,6 +34,33 @@ report_post_route repair_vt "routed, before the threshold voltage round"
 # setup by threshold voltage alone
 repair_timing -setup -sequence vt_swap -setup_margin $::env(REPAIR_VT_MARGIN) -verbose
 
+# the pass can still size a cell up (an INVx1 in E15, six cells in E17's last ECO round), which this
+# round cannot route. such a cell takes its master again and is held, and the pass runs again, so
+# that the round's figure counts only the swaps it keeps: E17's read +5.3 ps with its six size
+# changes left out, and sign-off then gave -25.4 ps.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists old_master($name)] && $old_master($name) ne [$inst getMaster]
+        && [master_footprint $old_master($name)] ne [master_footprint [$inst getMaster]]} {
+      lappend resized $inst
+    }
+  }
+  if {[llength $resized] == 0} {
+    break
+  }
+  foreach inst $resized {
+    set name [$inst getName]
+    if {![replace_cell [sta::find_instance $name] [$old_master($name) getName]]} {
+      utl::error FLW 934 "repair_vt: $name cannot take its master [$old_master($name) getName] again"
+    }
+    $inst setDoNotTouch 1
+  }
+  puts "repair_vt: pass $pass: [llength $resized] cells sized up take their masters again and are held"
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(REPAIR_VT_MARGIN) -verbose
+}
+
 # slew: the driver of a pin over its limit takes the fastest threshold voltage of its footprint
 # (the kit's L, R and SL flavours share their layouts). on R18's fourth round two loads of one
 # BUFx5 net of 20 loads and 38 fF of wire stood 0.5 and 1.1 ps over the 320 ps limit at SS, where
@@ -76,8 +103,8 @@ foreach name $over {
 }
 puts "repair_vt: $swapped_for_slew drivers swapped for slew"
 
-# every change keeps its footprint and place. the threshold voltage pass can still size a cell up
-# (an INVx1 in E15), and such a change is left out of the swaps.
+# every change keeps its footprint and place. a cell that the passes above still sized up after
+# their third is left out of the swaps.
 set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
