@@ -70,6 +70,9 @@ ECO_SETTINGS = ECO_MAX_CELLS=$(ECO_MAX_CELLS) ECO_SETUP_MARGIN=0
 # and removed against the base and fails above the budget. the rounds are named eco2 and eco3, so
 # that the cells they add are named apart from the base's repair rounds.
 ECO_ROUND_SETTINGS = REPAIR_BUFFER_PERCENT=0.04
+# the threshold voltage round comes after the FF round's hold repair, so it loads the fast corner too
+# and keeps no swap that takes a path under this hold slack in ps (repair_vt.tcl)
+ECO_VT_HOLD_MARGIN = 3
 
 # $(1) the round, $(2) its input, $(3) its output, $(4) the corner it times, $(5) more settings,
 # $(6) the corner of its constraints (round_sdc)
@@ -107,9 +110,9 @@ eco-layout:
 	TMPDIR=/tmp $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_eco4_extract \
 	  EXTRACT_ODB=5_2_route_eco3.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco4_routed.spef
 	$(call round_sdc,$(ECO_RESULTS)/5_2_route_eco3.odb,$(ECO_RESULTS)/5_4_eco4_routed.spef,$(ECO_RESULTS)/5_1_grt.sdc,SS)
-	TMPDIR=/tmp $(ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_eco4 \
+	TMPDIR=/tmp $(ECO_ORFS) CORNERS="slow fast" run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_eco4 \
 	  REPAIR_INPUT=5_2_route_eco3.odb REPAIR_SPEF=$(ECO_RESULTS)/5_4_eco4_routed.spef REPAIR_VT_MARGIN=5 \
-	  REPAIR_VT_SWAPS=$(ECO_RESULTS)/5_4_eco4_swaps.txt
+	  REPAIR_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) REPAIR_VT_SWAPS=$(ECO_RESULTS)/5_4_eco4_swaps.txt
 	VT_INPUT=$(ECO_RESULTS)/5_2_route_eco3.odb VT_SWAPS=$(ECO_RESULTS)/5_4_eco4_swaps.txt VT_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
 	  openroad -exit -no_init flow/skua_apm/repair_vt_apply.tcl
 	CELLS_BASE=$(ECO_BASE) CELLS_ECO=$(ECO_RESULTS)/5_2_route.odb CELLS_MAX=$(ECO_MAX_CELLS) \

@@ -31,13 +31,41 @@ estimate_parasitics -placement
 read_corner_parasitics $::env(REPAIR_SPEF)
 report_post_route repair_vt "routed, before the threshold voltage round"
 
+# hold, where the round is asked to guard it (REPAIR_VT_HOLD_MARGIN, in a session that loads the
+# fast corner too): a faster threshold voltage speeds a cell's paths up at every corner, and E17's
+# last ECO round, at SS alone, swapped 159 cells after the FF round had repaired hold, which sign-off
+# then read at -13.2 ps at FF. the floor is the margin, or the hold slack before the round where that
+# is lower.
+set hold_guard [env_var_exists_and_non_empty REPAIR_VT_HOLD_MARGIN]
+if {$hold_guard} {
+  set hold_floor [expr {min([sta::worst_slack -min], $::env(REPAIR_VT_HOLD_MARGIN))}]
+  puts [format "repair_vt: hold guarded at %.1f ps" $hold_floor]
+}
+
+# swapped cells on the paths whose hold slack fell under the floor
+proc hold_offenders {floor} {
+  set offenders {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $floor -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      if {[catch {sta::sta_to_db_pin [get_property $point pin]} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$::old_master([$inst getName]) ne [$inst getMaster] && $inst ni $offenders} {
+        lappend offenders $inst
+      }
+    }
+  }
+  return $offenders
+}
+
 # setup by threshold voltage alone
 repair_timing -setup -sequence vt_swap -setup_margin $::env(REPAIR_VT_MARGIN) -verbose
 
 # the pass can still size a cell up (an INVx1 in E15, six cells in E17's last ECO round), which this
-# round cannot route. such a cell takes its master again and is held, and the pass runs again, so
-# that the round's figure counts only the swaps it keeps: E17's read +5.3 ps with its six size
-# changes left out, and sign-off then gave -25.4 ps.
+# round cannot route. such a cell takes its master again and is held, as is a swapped cell on a path
+# under the hold floor, and the pass runs again, so that the round's figure counts only the swaps it
+# keeps: E17's read +5.3 ps with its six size changes left out, and sign-off then gave -25.4 ps.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set resized {}
   foreach inst [$block getInsts] {
@@ -47,18 +75,26 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lappend resized $inst
     }
   }
-  if {[llength $resized] == 0} {
+  set slowed {}
+  if {$hold_guard} {
+    set slowed [hold_offenders $hold_floor]
+  }
+  if {[llength $resized] + [llength $slowed] == 0} {
     break
   }
-  foreach inst $resized {
+  foreach inst [concat $resized $slowed] {
     set name [$inst getName]
     if {![replace_cell [sta::find_instance $name] [$old_master($name) getName]]} {
       utl::error FLW 934 "repair_vt: $name cannot take its master [$old_master($name) getName] again"
     }
     $inst setDoNotTouch 1
   }
-  puts "repair_vt: pass $pass: [llength $resized] cells sized up take their masters again and are held"
+  puts "repair_vt: pass $pass: [llength $resized] cells sized up and [llength $slowed] swapped on paths under the hold\
+    floor take their masters again and are held"
   repair_timing -setup -sequence vt_swap -setup_margin $::env(REPAIR_VT_MARGIN) -verbose
+}
+if {$hold_guard} {
+  puts [format "repair_vt: hold %.1f ps after the passes" [sta::worst_slack -min]]
 }
 
 # slew: the driver of a pin over its limit takes the fastest threshold voltage of its footprint
