@@ -230,6 +230,9 @@ proc join_before {inst next_name} {
   if {[[$inst findITerm SE] getNet] eq "NULL"} {
     [$inst findITerm SE] connect [[$next findITerm SE] getNet]
   }
+  if {[[$inst findITerm QN] getNet] eq "NULL"} {
+    utl::error FLW 929 "eco: register [$inst getName] has no net on its output to carry the chain"
+  }
   set shift_in [$next findITerm SI]
   set previous [$shift_in getNet]
   $shift_in disconnect
