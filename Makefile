@@ -60,7 +60,11 @@ ECO_VERILOG = $(CURDIR)/$(ECO_TREE)/rtl/skua_apm_pkg.sv $$(ls $(CURDIR)/$(ECO_TR
 
 # cells that the revision may add or move, and the setup slack in ps that its repair leaves
 ECO_MAX_CELLS = 200
-ECO_SETTINGS = ECO_MAX_CELLS=$(ECO_MAX_CELLS) ECO_SETUP_MARGIN=0
+# the slew in ps at the new cells' loads, by placement estimates, above which a new cell takes a
+# larger drive before the route: three quarters of sign-off's 320 ps, as a margin for routes that
+# the estimates do not know
+ECO_SLEW_TARGET = 240
+ECO_SETTINGS = ECO_MAX_CELLS=$(ECO_MAX_CELLS) ECO_SETUP_MARGIN=0 ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
 # two rounds after the ECO's detailed route (flow/skua_apm/repair_route.tcl, as the base revision's
 # third and fourth) repair slew, setup and hold on the extracted database, the first at SS alone
 # with the nets of the route's remaining violations, the second at FF alone; a threshold voltage

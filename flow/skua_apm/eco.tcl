@@ -230,11 +230,6 @@ set slack_placed [eco_slack]
 set new_pins [get_pins -of_objects [get_cells eco_gate_*]]
 report_checks -path_delay max -through $new_pins -group_path_count 4 -fields {slew cap fanout}
 report_checks -path_delay min -through $new_pins -group_path_count 4 -fields {slew cap fanout}
-# ECO_STOP_PLACED=1 ends the stage here, writing nothing, to judge a change at placement
-if {[info exists ::env(ECO_STOP_PLACED)] && $::env(ECO_STOP_PLACED)} {
-  puts "eco: stopped after placement (ECO_STOP_PLACED)"
-  exit 0
-}
 
 # timing repair on the new cells alone, by size and threshold voltage: every other cell is held, and
 # a buffer would rewire the held cells' pins
@@ -303,6 +298,64 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# slew at the new cells' loads: a new cell whose loads see more than ECO_SLEW_TARGET ps by the
+# estimates takes the next larger drive of its function, up to three steps. E17's worst slew at
+# sign-off was 441 ps, at eco_gate_60/A2 on a two-pin net from the new AND3x1 eco_gate_62, which no
+# round had sized; sign-off's limit is 320 ps at SS.
+proc larger_drive {master} {
+  if {![regexp {^(.+)x([0-9]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive suffix]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp {^(.+)x([0-9]+)(_ASAP7_75t_[A-Z]+)$} [$other getName] -> other_function other_drive other_suffix]
+          && $other_function eq $function && $other_suffix eq $suffix && $other_drive > $drive
+          && ($best eq "" || $other_drive < [lindex $best 0])} {
+        set best [list $other_drive $other]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+for {set step 1} {$step <= 3} {incr step} {
+  set sized {}
+  foreach name [lsort [array names new_cell]] {
+    set inst $new_cell($name)
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slew [load_slew [$iterm getNet]]
+      if {$slew <= $::env(ECO_SLEW_TARGET)} {
+        continue
+      }
+      set larger [larger_drive [$inst getMaster]]
+      if {$larger ne "" && [replace_cell [sta::find_instance $name] [$larger getName]]} {
+        puts [format "eco: %s to %s for %.1f ps at the loads of %s" $name [$larger getName] $slew [[$iterm getNet] getName]]
+        lappend sized $inst
+      }
+      break
+    }
+  }
+  if {[llength $sized] == 0} {
+    break
+  }
+  remove_fill $sized 20.0 5.0
+  eco_legalize
+  eco_parasitics
+}
+
 eco_legalize
 check_placement -verbose
 puts "eco: [eco_parasitics] nets estimated"
@@ -334,6 +387,12 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $moved moved, $resized resized"
 if {$added + $moved > $::env(ECO_MAX_CELLS)} {
   utl::error FLW 923 "eco: $added cells added and $moved moved, more than $::env(ECO_MAX_CELLS)"
+}
+
+# ECO_STOP_BEFORE_ROUTE=1 ends the stage here, writing nothing, to judge a change before its route
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  puts "eco: stopped before the route (ECO_STOP_BEFORE_ROUTE): $slack_placed placed, $slack_repaired repaired"
+  exit 0
 }
 
 # wires of nets whose pins changed, or whose cells are new or moved, are routed again
