@@ -50,11 +50,19 @@ proc changed_nets {} {
   return $changed
 }
 
+# the base's extraction. an empty ECO_SPEF leaves every net on its placement estimate, for a trial
+# of the stage up to its route on a database that is not routed (ECO_STOP_BEFORE_ROUTE)
+proc read_base_parasitics {} {
+  if {$::env(ECO_SPEF) ne ""} {
+    read_corner_parasitics $::env(ECO_SPEF)
+  }
+}
+
 # extracted parasitics for the nets that kept their pins and places, estimated ones for the others.
 # edits made outside the resizer leave the estimates stale, so all nets are estimated first.
 proc eco_parasitics {} {
   estimate_parasitics -placement
-  read_corner_parasitics $::env(ECO_SPEF)
+  read_base_parasitics
   set changed [changed_nets]
   foreach net $changed {
     set sta_net [sta::find_net [$net getName]]
@@ -72,7 +80,7 @@ if {![grt::have_routes]} {
   utl::error FLW 920 "eco: the database holds no global routes"
 }
 estimate_parasitics -placement
-read_corner_parasitics $::env(ECO_SPEF)
+read_base_parasitics
 report_post_route eco "base, routed"
 set slack_before [eco_slack]
 
