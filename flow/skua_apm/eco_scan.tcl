@@ -159,10 +159,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: scan chain lengths traced: [lmap chain [lsort -integer [array names chain_flops]] {llength $chain_flops($chain)}]"
 
-array set place {}
+array set scan_place {}
 foreach chain [array names chain_flops] {
   foreach flop_name $chain_flops($chain) {
-    set place($flop_name) [place_of [$block findInst $flop_name]]
+    set scan_place($flop_name) [place_of [$block findInst $flop_name]]
   }
 }
 
@@ -208,7 +208,7 @@ proc best_insertion {name point chain} {
     if {$source eq ""} {
       continue
     }
-    set cost [expr {[distance $source $point] + [distance $point $::place($flop_name)] - [distance $source $::place($flop_name)]}]
+    set cost [expr {[distance $source $point] + [distance $point $::scan_place($flop_name)] - [distance $source $::scan_place($flop_name)]}]
     # a move can at best take one leaf change away
     if {$best ne "" && $cost - $::leaf_change_cost >= [lindex $best 0]} {
       continue
@@ -279,8 +279,8 @@ proc leaving_cost {name} {
     return ""
   }
   set before [chain_before $name]
-  return [expr {[distance $source $::place($next_name)] - [distance $source $::place($name)]
-    - [distance $::place($name) $::place($next_name)]
+  return [expr {[distance $source $::scan_place($next_name)] - [distance $source $::scan_place($name)]
+    - [distance $::scan_place($name) $::scan_place($next_name)]
     + $::leaf_change_cost * ([leaf_changes $before $next_name] - [leaf_changes $before $name $name $next_name])}]
 }
 
@@ -293,13 +293,13 @@ proc leaving_cost {name} {
 foreach entry $eco_registers {
   set name [lindex $entry 0]
   set inst $new_cell($name)
-  set place($name) [place_of $inst]
+  set scan_place($name) [place_of $inst]
   set best ""
   foreach chain [array names chain_flops] {
     if {$chain_port($chain) ne $register_port($name)} {
       continue
     }
-    set option [best_insertion $name $place($name) $chain]
+    set option [best_insertion $name $scan_place($name) $chain]
     if {$option ne "" && ($best eq "" || [lindex $option 0] < [lindex $best 0])} {
       set best [list {*}$option $chain]
     }
@@ -328,7 +328,7 @@ foreach port [lsort -unique [lmap chain [array names chain_port] {set chain_port
   foreach chain $chains {
     set total 0
     foreach flop_name $chain_flops($chain) {
-      set total [expr {$total + [lindex $place($flop_name) 1]}]
+      set total [expr {$total + [lindex $scan_place($flop_name) 1]}]
     }
     lappend banded [list $chain [expr {double($total) / [llength $chain_flops($chain)]}]]
   }
@@ -395,14 +395,14 @@ foreach port [lsort -unique [lmap chain [array names chain_port] {set chain_port
         }
         set reach 1e18
         foreach other $chain_flops($to) {
-          set reach [expr {min($reach, [distance $place($flop_name) $place($other)])}]
+          set reach [expr {min($reach, [distance $scan_place($flop_name) $scan_place($other)])}]
         }
         lappend near [list $reach $flop_name $leaving]
       }
       set best ""
       foreach item [lrange [lsort -real -index 0 $near] 0 19] {
         lassign $item reach flop_name leaving
-        set option [best_insertion $flop_name $place($flop_name) $to]
+        set option [best_insertion $flop_name $scan_place($flop_name) $to]
         set option_cost [expr {$leaving + [lindex $option 0]}]
         if {$best eq "" || $option_cost < [lindex $best 0]} {
           set best [list $option_cost $flop_name [lindex $option 1]]
