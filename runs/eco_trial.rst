@@ -505,3 +505,71 @@ the 12 counters more than 40 um away); the last round could keep a size
 change when its cell stays legal in place; the receive grant's address
 paths could take the rule through a copy of the address select for the
 lane's own rows.
+
+Changes for the next run, and their trials up to the route (E18t)
+------------------------------------------------------------------
+
+The machine of this record held no build folder, so no base database of
+R19's kind existed while R21 (``route_passes.rst``) rebuilt it, and no ECO
+ran to its route. The causes read from E17 were taken into the stage, and
+the stage was tried up to its route on R21's databases as they came:
+
+- ``flow/skua_apm/eco_scan.tcl`` (sourced by ``eco.tcl``) hangs each new
+  register on the free leaf, among those of the twelve free registers
+  nearest to it, whose loads see the least slew with the register on it,
+  each leaf tried with its net estimated from placement. The register then
+  joins the chain of its clock where its two scan links add the least wire,
+  a change of clock leaf between neighbours counting as 5 um, and the
+  chains are balanced again by registers that pass to the neighbouring
+  band's chain, each the one whose move adds the least wire; the number of
+  longer chains in each band comes from a dynamic program over the bands
+  that moves the fewest registers.
+- ``eco.tcl``: a new cell whose loads see more than ``ECO_SLEW_TARGET``
+  (240 ps) by the estimates takes the next larger drive of its function,
+  up to three steps, before the route.
+- ``repair_vt.tcl``: a cell that the threshold voltage pass sizes up takes
+  its master again and is held, and the pass runs again, up to three
+  times; where ``REPAIR_VT_HOLD_MARGIN`` is set, a swapped cell on a path
+  whose hold slack fell under that margin (or under the slack before the
+  round) is treated the same way. The ECO's last round loads both corners
+  and guards 3 ps; the base's fifth round sets no margin and runs as
+  before.
+- ``make signoff`` goes on to the ECO revision when the base revision's
+  own checks fail, and fails at the end if either revision did.
+
+Trials, none of them routed (``flow/skua_apm/eco_scan_trial.tcl`` for the
+first, ``eco.tcl`` with ``ECO_STOP_BEFORE_ROUTE=1`` and an empty
+``ECO_SPEF`` for the others, so that every net is timed from placement)::
+
+  scan trial, R21's 4_cts.odb, 12 registers at the AV memories' chip enable drivers:
+    leaves: estimated clock slew 32.0 to 36.7 ps at SS after each joined
+    scan: 12 joins of 0 to 6.8 um of scan wire, 33 registers passed between neighbouring chains
+    chains 457 to 458 and 83; flow/check_floorplan.py: pass;
+    scan shift on the written netlist: pass, 16 chains, 1,912 cycles
+  stage trial, R21's 5_1_grt.odb with the patched RTL's synthesis:
+    eco_patch: 12 registers, 118 gates, 10 nets driven anew, 2 split, 44 load pins rewired (as E17)
+    the 12 counters lie together near (131, 116) um; 7 of them take clknet_leaf_20_core_clk_regs
+       (14 to 20 sinks, 35.6 to 40.5 ps estimated), the others leaves 22 and 30
+    scan: 12 joins of 0 to 5.0 um, 32 registers passed between neighbouring chains, 309 nets changed
+    setup from placement estimates: base -9.6 ps, patched -14.4 ps, after the stage's repair +4.9 ps;
+       130 cells added, 0 moved, 2 resized; no new cell over 240 ps
+  the same with ECO_SLEW_TARGET=100, to exercise the sizing: 5 new cells sized up
+    (e.g. eco_gate_50 AND4x1 to AND4x2 for 185.9 ps)
+  the hold guard's path search on 5_1_grt.odb, in a session of its own: one cell marked as swapped
+    on a path under -20 ps was found as the one offender
+
+The first stage trial stopped in ``eco_scan.tcl`` on a name that
+``eco.tcl`` already used for a scalar; the fix (``scan_place``) came
+before the second. These trials check the scripts, not the ECO's slack:
+the global route database's placement estimates are not the routed base's
+extraction. The worst placed path of the stage trial still runs from a
+lane's QP register through four gates of the walker request and the new
+receive grant gate (``eco_gate_29``, 13 loads) into nine levels of bank
+2's address select. E17's leaf at 89.9 ps (``clknet_leaf_30``) is among
+the leaves that a counter takes here too, at 41.4 ps by its estimate: the
+estimate does not show the slew that the leaf's new route gave. The stage
+routes a leaf with a new sink again as a whole; none of the 95 leaf nets
+of R21's global route database carries a non-default rule, so the rule is
+not the cause, and the new route's length and layers are the likely one,
+which was not measured.
+None of these changes has run on a routed database yet.

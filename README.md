@@ -76,8 +76,9 @@ The last sign-off runs gave these verdicts, as they came:
   shift simulation on the final netlist and the four-state reset check
   passed, and the clock check failed at both corners (49.1 and 47.4 ps
   against the project's 30 ps), so the make target failed, and `make
-  signoff` stopped there: R19 did not build the ECO revision. With
-  `make -k signoff` make would go on to it; that was not run.
+  signoff` stopped there: R19 did not build the ECO revision. `make
+  signoff` now goes on to the ECO revision in that case and fails at the
+  end (commit `6d18060`); no run of it has been made since.
 - ECO revision, E17: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
   passed; failed: routing, drc, lvs; open: slack, clocks, electrical`.
   Routing, DRC and LVS failed only because their pending rows from E11 no
@@ -175,6 +176,18 @@ Open (each is listed in `signoff/pending` with its figure):
   6 of the 12 counters join chains more than 40 um away, and their scan
   wires load functional nets; the stage's repair rounds buffer most of
   them within the cell budget.
+- Changes for the next ECO run, tried only up to the stage's route on
+  databases that are not routed (`runs/eco_trial.rst`, E18t), so not yet
+  shown to close anything: each counter takes the nearby leaf with the
+  least estimated clock slew and joins the chain where its scan links add
+  the least wire (0 to 5 um in the trial), and the chains are balanced
+  again by registers passing between neighbouring bands (32 in the
+  trial); a new cell over 240 ps of estimated slew takes a larger drive;
+  the last threshold voltage round reruns without the cells it sized up
+  and keeps no swap that takes hold at FF under 3 ps (E17's 159 swaps came
+  after the FF round). The counters' leaf in E17 (`clknet_leaf_30`) still
+  reads low by its estimate, so the leaf choice may not hold the clock
+  slew once the leaf is routed again.
 - Receive load bound of the base revision, and the aging run: the base
   keeps the receive check ahead of the walker (review finding DR-6); both
   belong to the ECO revision.
@@ -250,7 +263,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make eco` | the ECO revision's layout on the base revision's final database (`FINAL`), into `build/skua_apm_eco`: the patched RTL's synthesis, the patch (`flow/skua_apm/eco_patch.py`, with the grants that need only the walker's turn on the rule's cofactors) placed beside its arbiters with a free site each side of every new cell, its registers on existing clock leaves and in the shortest scan chains, setup repair by threshold voltage and size in up to three rounds within 200 cells added or moved, a detailed route of the changed nets, then repair rounds at SS and at FF on its extraction and a threshold voltage round, `flow/eco_cells.tcl` (cells added, moved and removed against the 200-cell budget), fill, final report, GDS and the scan shift simulation on its final netlist |
 | `make handoff` | the hand-off views of both revisions (LEF abstract, Liberty and SPEF at SS, TT and FF, SDC of each mode) beside their netlist, database and GDS, then the south-edge pin order |
 | `make pin-order` | `doc/south_pins.csv` from the final database |
-| `make signoff` | both revisions: `make signoff-base` builds to GDS and runs the post-route repair (`FINAL=repair`, the default; `FINAL=base` takes the detailed route's result), runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners); `make signoff-eco` builds the ECO revision on that database (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it |
+| `make signoff` | both revisions: `make signoff-base` builds to GDS and runs the post-route repair (`FINAL=repair`, the default; `FINAL=base` takes the detailed route's result), runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners); `make signoff-eco` builds the ECO revision on that database (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it; the ECO revision is built and signed off even where the base revision's checks fail, and the target fails if either revision does |
 
 Each flow target up to global route, and `make repair`, first runs `flow/stale_stages.sh`, which
 hashes every stage's inputs and cleans the first stage whose inputs changed in content, with
