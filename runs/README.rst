@@ -474,6 +474,16 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 0
      - none at sign-off
      - 7,776
+   * - R21
+     - the flow of commit b78658b, make signoff-base from an empty build folder on another machine; not ended (route_passes.rst)
+     - global route
+     - 55,685
+     - -87.58 (scaled estimate, as R19)
+     - -156.5
+     - +4.70
+     - -
+     - 31,421 after pass 0 (R19: 38,161)
+     - 7,604
 
 P7 and P10 are placements of CI's runs in a clean clone, which do not route
 globally, so they have no overflow figure. C1 and C2 are timed with placement
@@ -483,12 +493,13 @@ sign-off run with extracted parasitics, setup at SS and hold at FF; R5e by the
 flow's own timing with R5's extracted parasitics and estimates for the nets
 it changed. C4 to C7 are clock tree trials on R5's placement, timed like C2,
 and R6 the global-route stage on C7, timed like R1. C8 and C9 are the clock
-tree stage on P11, timed like C2.
+tree stage on P11, timed like C2. R21 is the global-route stage of a rebuild,
+timed like R1.
 
 Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``placement_closed.rst`` (P5, P6), ``floorplan_north_band.rst`` (P8, P9),
 ``clock_tree.rst`` (C1, C2), ``first_pass.rst`` (R1, R2),
 ``first_signoff.rst`` (R2's sign-off trial, R3), ``hold_cells.rst`` (C3, R4)
-``route_passes.rst`` (R5, its sign-off runs, R5e, R7, R9, R10, R13 and its sign-off, R14, R15 and its sign-off, R16r, R17r, R18r, R19, R20), ``clock_slew.rst`` (C10, R10, R11, C13, C15), ``clock_gate_clones.rst``
+``route_passes.rst`` (R5, its sign-off runs, R5e, R7, R9, R10, R13 and its sign-off, R14, R15 and its sign-off, R16r, R17r, R18r, R19, R20, R21), ``clock_slew.rst`` (C10, R10, R11, C13, C15), ``clock_gate_clones.rst``
 (C4 to C7, R6, R7), ``outline_50.rst`` (P11), ``scan_by_leaf.rst`` (C8, C9,
-R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database; E2 and E3 on R13's, E4 to E10 on R15's, E11 on R17r's, E12 on R18r's, E13 to E17 on R19's).
+R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database; E2 and E3 on R13's, E4 to E10 on R15's, E11 on R17r's, E12 on R18r's, E13 to E17 on R19's, E18t on R21's clock tree and global route databases).

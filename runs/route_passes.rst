@@ -835,3 +835,30 @@ again. ``make signoff-base`` then ran on it::
   runs/signoff.csv: no line changed
   flow/check_floorplan.py, scan shift (16 chains, 1,912 cycles), four-state reset: pass
   flow/check_clocks.tcl: 49.1 ps at the slow corner (u_tx1.rsp_template[61]): fail
+
+R21: the base revision rebuilt on another machine, not ended
+------------------------------------------------------------
+
+R21 is ``make signoff-base`` in the repository's checkout at commit
+``b78658b`` from an empty build folder, on a machine that held no build
+folder of an earlier run: 8 threads, and 14 for the detailed route. Commits
+``6d18060`` to ``c6fdb83`` and the ones after them, made while it ran,
+change the ECO stage, the ``signoff`` target and
+``flow/skua_apm/repair_vt.tcl``, whose new code the base's fifth round does
+not reach (it sets no hold margin, and R19's and R20's fifth rounds sized no
+cell up); none of them changes an input of a stage before the post-route
+repair. Stage times, with CI's 16 minutes and the trials of
+``eco_trial.rst`` (E18t) beside it::
+
+    synthesis to detailed placement     20 min   (R19: 16 min to the end of the clock tree)
+    clock tree                          20 min
+    global route                        73 min   (R19: 29 min)
+    detailed route, pass 0              43 min   31,421 violations (R19: 38,161)
+    detailed route, pass 1              RUN_PASS1
+
+This machine ran the single-threaded steps at about half the speed of
+R19's. The figures up to the global route equal R19's: -87.58 ps (func
+mode, scaled estimate) and 558 hold buffers (451, 97 and 10) at global
+route. The detailed route's first pass left 31,421 violations where R15's
+and R19's left 38,161, so from the detailed route on R21 is not R19's
+database, and its sign-off would be its own. RUN_END
