@@ -31,8 +31,9 @@ round the stage hash redid with a byte-equal database) gave the same
 verdict and figures. The ECO revision's come from run E17: `make eco` at
 commit `94a16bf` on R19's database, then the sign-off steps of `make
 signoff-eco` run one by one (`runs/eco_trial.rst`, E17). `runs/signoff.csv`
-holds R19's recorded figures, equal to R18r's and R20's, and E17's. Records
-of every run: `runs/README.rst`.
+holds R19's recorded figures, equal to R18r's and R20's, and E17's. Run
+R21, a rebuild of the base revision on another machine, was not ended and
+gives no figure here. Records of every run: `runs/README.rst`.
 
 | target | limit | base revision (R19 = R18r = R20, sign-off) | ECO revision (E17, sign-off) |
 |---|---|---|---|
@@ -208,6 +209,15 @@ synthesis to the clock tree 16 min, global route 29 min, detailed route
 with fill, final report and GDS 1 h 23 min, sign-off and the project's
 checks 14 min. Every figure checked along the way equals R15's and R18r's
 (`runs/route_passes.rst`, R19).
+
+Run R21, `make signoff-base` at commit `b78658b` from an empty build
+folder on another machine, ran the single-threaded steps at about half
+R19's speed (global route 73 min against 29) and did not end within its
+working session. Its figures equal R19's up to the global route, but its
+detailed route left 31,421 violations after pass 0 where R15's and R19's
+left 38,161: a rebuild on another machine need not give R19's database,
+and the base revision's sign-off figures stand for R19's database
+(`runs/route_passes.rst`, R21).
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
