@@ -482,7 +482,7 @@ design. Area is standard-cell area without macros (14,141 um2).
      - -156.5
      - +4.70
      - -
-     - 31,421 after pass 0 (R19: 38,161)
+     - 38,161 after pass 0 and 12,369 after pass 1, as R19
      - 7,604
 
 P7 and P10 are placements of CI's runs in a clean clone, which do not route

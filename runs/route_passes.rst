@@ -853,12 +853,12 @@ repair. Stage times, with CI's 16 minutes and the trials of
     synthesis to detailed placement     20 min   (R19: 16 min to the end of the clock tree)
     clock tree                          20 min
     global route                        73 min   (R19: 29 min)
-    detailed route, pass 0              43 min   31,421 violations (R19: 38,161)
-    detailed route, pass 1              RUN_PASS1
+    detailed route, pass 0              43 min   38,161 violations (R19: 38,161)
+    detailed route, pass 1              70 min   12,369 violations (R19: 12,369)
+RUN_PASSES
 
 This machine ran the single-threaded steps at about half the speed of
 R19's. The figures up to the global route equal R19's: -87.58 ps (func
 mode, scaled estimate) and 558 hold buffers (451, 97 and 10) at global
-route. The detailed route's first pass left 31,421 violations where R15's
-and R19's left 38,161, so from the detailed route on R21 is not R19's
-database, and its sign-off would be its own. RUN_END
+route, and the detailed route's passes 0 and 1 closed with R19's counts
+(DRT-0199; the progress line at 100% of pass 0 read 31,421). RUN_END

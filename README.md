@@ -213,11 +213,9 @@ checks 14 min. Every figure checked along the way equals R15's and R18r's
 Run R21, `make signoff-base` at commit `b78658b` from an empty build
 folder on another machine, ran the single-threaded steps at about half
 R19's speed (global route 73 min against 29) and did not end within its
-working session. Its figures equal R19's up to the global route, but its
-detailed route left 31,421 violations after pass 0 where R15's and R19's
-left 38,161: a rebuild on another machine need not give R19's database,
-and the base revision's sign-off figures stand for R19's database
-(`runs/route_passes.rst`, R21).
+working session. Every figure it reached equals R19's: the global route's
+and the detailed route's violation counts after passes 0 and 1 (38,161
+and 12,369) (`runs/route_passes.rst`, R21).
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
