@@ -475,7 +475,7 @@ design. Area is standard-cell area without macros (14,141 um2).
      - none at sign-off
      - 7,776
    * - R21
-     - the flow of commit b78658b, make signoff-base from an empty build folder on another machine; not ended (route_passes.rst)
+     - the flow of commit b78658b, make signoff-base from an empty build folder on another machine; stopped in pass 3 of its detailed route (route_passes.rst)
      - global route
      - 55,685
      - -87.58 (scaled estimate, as R19)

@@ -196,10 +196,12 @@ Open (each is listed in `signoff/pending` with its figure):
 ## Rebuild
 
 A `make signoff` of both revisions from an empty build folder takes about
-7 hours on this machine (R19's 5 h 20 min for the base, and about 1 h 45
-min for the ECO stage and its sign-off, E17), longer than one working
-session can hold with its records; release 1.0 needs that run from a clean
-checkout of one commit, and it has not been made.
+7 hours on R19's machine (5 h 20 min for the base, and about 1 h 45 min
+for the ECO stage and its sign-off, E17), and more on a slower one (R21,
+below), longer than one working session can hold with its records;
+release 1.0 needs that run from a clean checkout of one commit, and it has
+not been made. The ECO revision can be built only from a build folder that
+holds a routed base revision.
 
 Run R19, `make signoff` in a clean clone of commit `d586cce` from an empty
 build folder (8 threads, 14 for the detailed route and the repair's
@@ -212,19 +214,22 @@ checks 14 min. Every figure checked along the way equals R15's and R18r's
 
 Run R21, `make signoff-base` at commit `b78658b` from an empty build
 folder on another machine, ran the single-threaded steps at about half
-R19's speed (global route 73 min against 29) and did not end within its
-working session. Every figure it reached equals R19's: the global route's
-and the detailed route's violation counts after passes 0 and 1 (38,161
-and 12,369) (`runs/route_passes.rst`, R21).
+R19's speed (global route 73 min against 29, detailed route passes 0 to 2
+in 43, 70 and 57 min) and was stopped in pass 3 of its detailed route, 5
+h 10 min in, so that its records could land within the working session.
+Every figure it reached equals R19's: the global route's, and the
+detailed route's violation counts after passes 0 and 1 (38,161 and
+12,369) (`runs/route_passes.rst`, R21). A rebuild of the base revision
+alone takes over 10 hours on such a machine.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check, the flow through detailed placement,
 `signoff run --early` on the placed database, the floorplan and scan check,
 and the scan shift simulation on the placed netlist. It passed all six
-steps in 15 minutes in a clean clone, with an empty HOME, of commit
-`25b227d`, which has every flow, constraint and test file of the latest
-commit; the commits after it change only the README, `runs/` and the rows
-of `signoff/pending` for the ECO revision.
+steps in 30 minutes (beside R21's detailed route) in a clean clone, with an
+empty HOME, of commit `9a8179a`, which has every flow, constraint and test
+file of the latest commit; the commits after it change only the README
+and `runs/`.
 
 ## Layout of the repository
 
