@@ -856,14 +856,14 @@ repair. Stage times, with CI's 16 minutes and the trials of
     detailed route, pass 0              43 min   38,161 violations (R19: 38,161)
     detailed route, pass 1              70 min   12,369 violations (R19: 12,369)
     detailed route, pass 2              57 min   10,863 violations (R19: not recorded)
-    detailed route, pass 3              stopped at 30% (8,511 violations on its way)
+    detailed route, pass 3              stopped at 60% (6,396 violations on its way)
 
 This machine ran the single-threaded steps at about half the speed of
 R19's. The figures up to the global route equal R19's: -87.58 ps (func
 mode, scaled estimate) and 558 hold buffers (451, 97 and 10) at global
 route, and the detailed route's passes 0 and 1 closed with R19's counts
 (DRT-0199; the progress line at 100% of pass 0 read 31,421). The run was
-stopped in pass 3 of the detailed route, 5 h 10 min after it began, so
+stopped in pass 3 of the detailed route, 5 h 24 min after it began, so
 that the session's records could land in time; the build folder keeps
 every stage up to the global route, and the detailed route starts again
 from it.

@@ -216,7 +216,7 @@ Run R21, `make signoff-base` at commit `b78658b` from an empty build
 folder on another machine, ran the single-threaded steps at about half
 R19's speed (global route 73 min against 29, detailed route passes 0 to 2
 in 43, 70 and 57 min) and was stopped in pass 3 of its detailed route, 5
-h 10 min in, so that its records could land within the working session.
+h 24 min in, so that its records could land within the working session.
 Every figure it reached equals R19's: the global route's, and the
 detailed route's violation counts after passes 0 and 1 (38,161 and
 12,369) (`runs/route_passes.rst`, R21). A rebuild of the base revision
