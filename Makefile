@@ -28,7 +28,7 @@ reset-x:
 ECO_TREE := build/eco
 ECO_CONFIG := signoff/skua_apm_eco.toml
 
-.PHONY: eco-rtl eco-bench
+.PHONY: eco-rtl eco-bench reset-x-eco
 
 eco-rtl:
 	rm -rf $(ECO_TREE)
@@ -39,6 +39,9 @@ eco-rtl:
 
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+reset-x-eco: eco-rtl
+	bash tests/reset_x/run.sh --design $(ECO_TREE)/design.json --build build/reset_x_eco
 
 # physical ECO as flow variant eco: the patched RTL synthesized with the flow's own settings, an
 # extraction of the base revision's routed database in a session of its own, the functional
@@ -373,6 +376,7 @@ signoff:
 signoff-base: handoff-files
 	status=0; \
 	signoff run $(CONFIG) --record || status=1; \
+	python3 flow/check_ir_share.py build/signoff/skua_apm/report.json || status=1; \
 	openroad -python -exit flow/check_floorplan.py $(HANDOFF)/final.odb \
 	  --synchronizers $(RESULTS)/reset_sync_instances.txt --synthesized $(RESULTS)/1_synth.odb || status=1; \
 	bash tests/scan_shift/run.sh $(HANDOFF)/final.v build/scan_shift || status=1; \
@@ -382,15 +386,18 @@ signoff-base: handoff-files
 	exit $$status
 
 # the ECO revision: its sign-off configuration, then the floorplan check and the clock check at both
-# corners on its final database; the scan shift simulation on its final netlist is part of make eco
+# corners on its final database, and the four-state reset check on its patched RTL; the scan shift
+# simulation on its final netlist is part of make eco
 ECO_CHECK_CLOCKS = CHECK_ODB=$(ECO_HANDOFF)/final.odb CHECK_SDC=constraints/skua_apm_func.sdc \
 	CHECK_SPEF=$(ECO_RESULTS)/6_final.spef openroad -exit -no_init flow/check_clocks.tcl
 
 signoff-eco: eco
 	status=0; \
 	signoff run $(ECO_CONFIG) --record || status=1; \
+	python3 flow/check_ir_share.py build/signoff/skua_apm_eco/report.json || status=1; \
 	openroad -python -exit flow/check_floorplan.py $(ECO_HANDOFF)/final.odb \
 	  --synchronizers $(RESULTS)/reset_sync_instances.txt --synthesized $(RESULTS)/1_synth.odb || status=1; \
 	CHECK_CORNER=slow $(ECO_CHECK_CLOCKS) || status=1; \
 	CHECK_CORNER=fast $(ECO_CHECK_CLOCKS) || status=1; \
+	$(MAKE) reset-x-eco || status=1; \
 	exit $$status

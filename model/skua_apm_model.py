@@ -556,41 +556,49 @@ class SkuaApm:
         state = effective_state(st_get(st, "state"))
         walk = lane.walk
         outside_walk = False
+        writes = False
         result = DONE
 
         if lane.op == "migrate_walk":
             if valid and state == ARMED and walk.ports >> st_get(st, "primary_port") & 1:
                 if self.port_up[st_get(st, "alternate_port")]:
                     av_word, st = self.migrate(av_word, st)
+                    writes = True
                     walk.done += 1
                 else:
                     walk.skipped += 1
         elif lane.op == "rearm_walk":
             if valid and state == MIGRATED and walk.ports >> st_get(st, "alternate_port") & 1:
                 st = replace_field(st, ST_FIELDS, "state", REARM)
+                writes = True
                 walk.done += 1
         elif lane.op == "rebuild_walk":
             if valid and walk.ports >> st_get(st, "primary_port") & 1:
+                writes = True
                 walk.done += 1
         elif lane.op == "report_walk":
             if valid and st_get(st, "unreported"):
                 self.events.fill_reserved(qp_report_event(qpn, st_get(st, "count"), st_get(st, "primary_port")))
                 st = replace_field(st, ST_FIELDS, "unreported", 0)
+                writes = True
                 walk.done += 1
             else:
                 self.events.release()
         elif lane.op == "migrate_rx":
             if valid and state == ARMED:
                 av_word, st = self.migrate(av_word, st)
+                writes = True
                 outside_walk = True
         elif lane.op == "arm_rx":
             if valid and state == REARM:
                 st = replace_field(st, ST_FIELDS, "state", ARMED)
+                writes = True
         else:
             av_word, st, result, outside_walk = self.firmware_lane(lane.command, av_word, st)
+            writes = result == DONE
 
-        # a lane leaving a QP Armed on a dead primary with a live alternate migrates it in the same pass
-        if (st_get(st, "valid") and effective_state(st_get(st, "state")) == ARMED
+        # a lane that writes a QP and leaves it Armed on a dead primary with a live alternate migrates it in the same pass
+        if (writes and st_get(st, "valid") and effective_state(st_get(st, "state")) == ARMED
                 and not self.port_up[st_get(st, "primary_port")] and self.port_up[st_get(st, "alternate_port")]):
             av_word, st = self.migrate(av_word, st)
             outside_walk = True
@@ -1043,6 +1051,83 @@ def check_case_armed_behind_scan():
     expect(st_get(model.st[33], "state"), ARMED, "both ports down: stays Armed")
 
 
+def fall_together(model, qpns):
+    model.port_change(0, False)
+    model.port_change(1, False)
+    model.run()
+    for qpn in qpns:
+        expect(st_get(model.st[qpn], "state"), ARMED, f"QP {qpn} skipped with both ports down")
+    model.port_change(1, True)
+    model.run()
+    model.drain_events()
+
+
+def pending_count(events):
+    return sum(1 for event in events if event >> 28 == EVENT_MIGRATIONS_PENDING)
+
+
+def expect_migrated(model, qpn, count, what):
+    expect(st_get(model.st[qpn], "state"), MIGRATED, f"{what} migrates QP {qpn} in the same pass")
+    expect(st_get(model.st[qpn], "primary_port"), 1, f"{what} leaves QP {qpn} on the live port")
+    expect(st_get(model.st[qpn], "count"), count, f"{what} counts the migration of QP {qpn}")
+    expect(st_get(model.st[qpn], "unreported"), 1, f"QP {qpn} unreported")
+    expect(template_get(model.lookup(qpn), "migreq"), 1, f"template of QP {qpn} from the new primary")
+
+
+def check_case_writing_lanes_migrate():
+    model = SkuaApm()
+    load_qp(model, 70, path(0, 0xA0), path(1, 0xA1), ARMED)
+    load_qp(model, 71, path(0, 0xA2), path(1, 0xA3), ARMED)
+    model.drain_events()
+    fall_together(model, (70, 71))
+    read = model.firmware_read(70)
+    model.firmware_command(OP_LOAD_ALT, 70, av_word=path(1, 0xA4) << 64, count=read["count"])
+    model.run()
+    expect(model.firmware_result(), (0, DONE), "LOAD_ALT")
+    expect_migrated(model, 70, 1, "LOAD_ALT")
+    model.firmware_command(OP_BUILD, 71)
+    model.run()
+    expect(model.firmware_result(), (0, DONE), "BUILD")
+    expect_migrated(model, 71, 1, "BUILD")
+    expect(pending_count(model.drain_events()), 1, "one MIGRATIONS_PENDING for both")
+
+    # a lane that writes nothing leaves the QP as it is
+    model = SkuaApm()
+    load_qp(model, 72, path(0, 0xA6), path(1, 0xA7), ARMED)
+    fall_together(model, (72,))
+    model.firmware_command(OP_LOAD_ALT, 72, av_word=path(1, 0xA8) << 64, count=5)
+    model.run()
+    expect(model.firmware_result(), (0, STALE), "stale LOAD_ALT")
+    expect(st_get(model.st[72], "state"), ARMED, "stale LOAD_ALT writes nothing")
+
+    model = SkuaApm()
+    load_qp(model, 73, path(0, 0xAA), path(1, 0xAB), ARMED)
+    fall_together(model, (73,))
+    model.axi_write(0x008, WALK_REBUILD | 0 << 8)
+    model.run()
+    expect_migrated(model, 73, 1, "REBUILD walk")
+    events = model.drain_events()
+    expect(pending_count(events), 1, "REBUILD walk posts MIGRATIONS_PENDING")
+    expect([event for event in events if event >> 28 == EVENT_WALK_END],
+           [walk_end_event(WALK_REBUILD, 1, 1, 0)], "REBUILD walk counts the QP as rebuilt")
+
+    # a REPORT lane reports what it read, and the QP stays unreported
+    model = SkuaApm()
+    load_qp(model, 74, path(2, 0xAC), path(3, 0xAD), ARMED)
+    model.port_change(2, False)
+    model.run()
+    load_qp(model, 74, path(0, 0xAE), path(1, 0xAF), ARMED)
+    expect(st_get(model.st[74], "unreported"), 1, "LOAD keeps the unreported bit")
+    fall_together(model, (74,))
+    model.axi_write(0x008, WALK_REPORT)
+    model.run()
+    expect_migrated(model, 74, 2, "REPORT walk")
+    events = model.drain_events()
+    expect([event for event in events if event >> 28 == EVENT_QP_REPORT],
+           [qp_report_event(74, 1, 0)], "QP_REPORT with the count and port read")
+    expect(pending_count(events), 1, "REPORT walk posts MIGRATIONS_PENDING")
+
+
 def check_case_receive_migrate_while_held():
     model = SkuaApm()
     load_qp(model, 40, path(0, 0x80), path(1, 0x81), ARMED)
@@ -1221,6 +1306,7 @@ CHECKS = [
     check_firmware_commands,
     check_case_held_check_leaves_bank,
     check_case_armed_behind_scan,
+    check_case_writing_lanes_migrate,
     check_case_receive_migrate_while_held,
     check_case_core_reset_during_transfer,
     check_case_report_waits_outside_lanes,

@@ -167,7 +167,6 @@ module skua_apm_lane
     logic count_match;
     logic primary_up;
     logic alternate_up;
-    logic armed_rule;
     logic migrate;
     logic clear_unreported;
     template_t primary_template;
@@ -207,7 +206,6 @@ module skua_apm_lane
     report = 1'b0;
     result = RESULT_DONE;
     migrate = 1'b0;
-    armed_rule = 1'b0;
     clear_unreported = 1'b0;
     if (is_walk) begin
       case (code[1:0])
@@ -237,7 +235,6 @@ module skua_apm_lane
       if (code[0] == POST_ARM) begin
         write_needed = rearm;
         base_state = STATE_ARMED;
-        armed_rule = 1'b1;
       end else begin
         write_needed = armed;
         migrate = armed;
@@ -247,8 +244,7 @@ module skua_apm_lane
         OP_LOAD: begin
           write_needed = 1'b1;
           base_state = fw_state[1:0];
-          armed_rule = 1'b1;
-        end
+          end
         OP_LOAD_ALT: begin
           write_needed = count_match;
           result = count_match ? RESULT_DONE : RESULT_STALE;
@@ -256,8 +252,7 @@ module skua_apm_lane
         OP_SET_STATE: begin
           write_needed = current.valid && count_match;
           base_state = fw_state[1:0];
-          armed_rule = 1'b1;
-          if (!current.valid) begin
+            if (!current.valid) begin
             result = RESULT_NO_EFFECT;
           end else if (!count_match) begin
             result = RESULT_STALE;
@@ -277,11 +272,12 @@ module skua_apm_lane
       endcase
     end
 
-    // an operation that leaves the QP armed on a dead port migrates it in the same pass
-    if (armed_rule && write_needed && base_valid && base_state == STATE_ARMED && !primary_up && alternate_up) begin
+    // a lane that writes the QP and leaves it armed on a dead port with a live alternate migrates it
+    // in the same pass; only a MIGRATE walk's own migrations are counted in its walk
+    if (write_needed && base_valid && base_state == STATE_ARMED && !primary_up && alternate_up) begin
       migrate = 1'b1;
     end
-    migrated_outside = migrate && !is_walk;
+    migrated_outside = migrate && !(is_walk && code[1:0] == WALK_MIGRATE);
 
     // new words
     next.valid = base_valid;

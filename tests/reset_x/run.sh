@@ -1,17 +1,20 @@
 #!/bin/bash
-# usage: tests/reset_x/run.sh [--case tests/cases/<patch of reset_x_tb.sv>]
+# usage: tests/reset_x/run.sh [--design design.json] [--build folder] [--case tests/cases/<patch of reset_x_tb.sv>]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 build=build/reset_x
 bench=tests/reset_x/reset_x_tb.sv
+design=design.json
 case_patch=""
-if [ "${1:-}" = "--case" ] && [ -n "${2:-}" ]; then
-  case_patch=$2
-elif [ $# -gt 0 ]; then
-  echo "usage: $0 [--case patch]"
-  exit 2
-fi
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --design) design=${2:?}; shift 2 ;;
+    --build) build=${2:?}; shift 2 ;;
+    --case) case_patch=${2:?}; shift 2 ;;
+    *) echo "usage: $0 [--design design.json] [--build folder] [--case patch]"; exit 2 ;;
+  esac
+done
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p $build
 
@@ -27,7 +30,10 @@ for memory in fakeram_256x128 fakeram7_256x34; do
 done
 
 # iverilog rejects some RTL lines, so the bench runs on the yosys read_slang elaboration
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+[ -f "$design" ] || fail "no design list $design"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the design list $design"
+[ -n "$files" ] || fail "the design list $design names no file"
 iverilog -g2012 -o $build/rtl_direct.vvp -s skua_apm $files $build/fakeram_256x128.v \
   $build/fakeram7_256x34.v tests/reset_x/icg_model.sv > $build/rtl_direct.log 2>&1
 echo "iverilog on the RTL as written: $(grep -c ': error:' $build/rtl_direct.log) errors, see $build/rtl_direct.log"
