@@ -48,7 +48,8 @@ same place with the same wiring and budgets.
    * - Added logic
      - None
      - A 3-bit loss counter per bank, 12 flops on existing clock leaves and
-       scan chains, at most 200 cells added or moved
+       scan chains. Run E17 added 160 cells and moved 5, against at most 200
+       added or moved, and resized 419 in place
 
 The port signals, the order of responses and every budget below are the same
 in both revisions. The loss counters clear on core reset, and a cfg reset alone
@@ -394,7 +395,8 @@ Power
 
 VDD and VSS leave the block as pins on M9. M8 and M9 inside the block carry
 power only, and every signal is routed on M1 to M7. M7 also carries power
-straps at 21.6 um pitch under the M9 straps. The chip must not route signals
+straps at 21.6 um pitch under every other pair of M9 straps, which stand at
+10.8 um pitch. The chip must not route signals
 across the block on M8 or M9. The static IR drop limit of 3% of the
 supply per rail (18.9 mV at 0.63 V) is divided between the levels. The block
 keeps 12.6 mV for its own grid, from its M9 pins inward, and the grid that
@@ -408,14 +410,18 @@ bump sits on the M9 strap of its own net nearest its nominal site, moved
 across the strap only. Its pad is 16 um square and touches the strap along
 its whole length, so the analysis feeds the strap at points 2 um apart under
 the pad. On this die the rule gives 20 VDD bumps and 15 VSS bumps.
-``flow/power_sources.py`` writes the feed points from the routed database
+``flow/power_sources.py`` writes the feed points from the database's grid
 into the ``[power]`` sources of the sign-off configuration, and the ECO
 revision keeps the base revision's die and grid, so it uses the same points.
 
-The block draws about 62 mW at first estimate, 42 mW of it in macros. The
-macro powers come from the abstract SRAM model, so these figures are
-estimates. The workload's power and the drop of each rail on this outline are
-not yet measured, since no run has routed it.
+The base revision's sign-off (run R19) measured 91.0 mW over the failover
+window of the workload, and the ECO revision's 91.1 mW (run E17). On R19's
+grid, with M8 and M9 at 21.6 um pitch, R19 measured a static drop of 2.34%
+(14.7 mV) on VDD and 1.98% (12.5 mV) on VSS, so VDD was 2.1 mV over the
+block's 12.6 mV, and with 6.3 mV in the feeding grid the drop at the cells
+would reach 21.0 mV, 3.3% of the supply. The grid at 10.8 um has no sign-off
+figure yet. The macro powers come from the abstract SRAM model, so these
+figures are estimates.
 
 
 What the neighbours must guarantee
@@ -429,7 +435,8 @@ What the neighbours must guarantee
      - Guarantee
    * - Transmit send pipeline, south
      - Consumes each template in the cycle it arrives. ``txN_rsp_valid`` has
-       no back pressure. Places its pins to ``doc/south_pins.csv``.
+       no back pressure. A request that is not accepted may be changed or
+       withdrawn. Places its pins to ``doc/south_pins.csv``.
    * - Receive path, north
      - Consumes each verdict in the cycle it arrives. ``rx_rsp_valid`` has no
        back pressure. Drives ``rx_req_sgid`` whenever ``rx_req_grh`` is high.

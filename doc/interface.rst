@@ -61,7 +61,8 @@ from a register.
      - 1
      - core
      - Registered. The port accepts a request when valid and ready are both
-       high at a rising edge.
+       high at a rising edge. A request that is not accepted may be changed
+       or withdrawn.
    * - ``txN_req_qpn``
      - in
      - 10
@@ -339,8 +340,9 @@ are written as 0 and ignored on read.
      - The QP is in use.
    * - [2:1]
      - state
-     - Migration state: 0 Migrated, 1 Rearm, 2 Armed. Code 3 is read as
-       Migrated everywhere.
+     - Migration state: 0 Migrated, 1 Rearm, 2 Armed. Code 3 acts as
+       Migrated everywhere. READ returns the stored code, 3 included, in
+       QP_STATE and QP_ST.
    * - [4:3]
      - primary port
      - Copy of the primary AV's ``port``.
@@ -352,7 +354,8 @@ are written as 0 and ignored on read.
      - Incremented by every migration, modulo 256.
    * - [15]
      - unreported
-     - Set by every migration, cleared when a REPORT walk reports the QP.
+     - Set by every migration, cleared when a REPORT walk reports the QP
+       without migrating it.
 
 A row of zeros is an invalid QP in state Migrated. The reset sweep leaves
 every QP in that condition.
@@ -603,12 +606,16 @@ unreported bit.
      - valid, Armed and ``port_up`` of the alternate port high, else NO_EFFECT
      - Migrate.
 
-A lane that leaves a QP valid and Armed, while ``port_up`` of its primary port
-is low and ``port_up`` of its alternate port is high, migrates it in the same
-pass. This covers a QP that becomes Armed after a migrate walk's scan has
-passed it. A migration by this rule, by a receive MIGRATE or by a firmware
-MIGRATE posts one MIGRATIONS_PENDING event, unless such an event is already
-in the queue unread. It is not counted in a walk.
+A lane that writes a QP and leaves it valid and Armed, while ``port_up`` of
+its primary port is low and ``port_up`` of its alternate port is high,
+migrates it in the same pass. This covers a QP that becomes Armed after a
+migrate walk's scan has passed it. A migration by this rule, by a receive
+MIGRATE or by a firmware MIGRATE posts one MIGRATIONS_PENDING event, unless
+such an event is already in the queue unread. It is not counted as a
+migration in any walk, and a REBUILD or REPORT walk counts the QP as rebuilt
+or reported. A REPORT lane that migrates its QP by this rule posts the
+QP_REPORT with the count and primary port that it read, and the QP stays
+unreported.
 
 Walks
 -----
@@ -689,7 +696,8 @@ the queue was empty.
    * - 1
      - WALK_END
      - [27:26] walk kind, [25:22] ports (the MIGRATE set, one bit for REARM and
-       REBUILD, 0 for REPORT), [21:11] done count, [10:0] skipped count
+       REBUILD, 0 for REPORT), [21:11] done count, [10:0] skipped count,
+       each count saturates at 2,047
    * - 2
      - PORT_CHANGE
      - [2] 1 for up and 0 for down, [1:0] port
@@ -715,8 +723,9 @@ lowest port first, then WALK_END, then MIGRATIONS_PENDING. A PORT_CHANGE
 reports the level of ``port_up`` whenever it differs from the level last
 reported for that port. A port that falls and rises again while lower ports'
 changes are posted therefore posts nothing, although the fall still starts or
-joins a MIGRATE walk. ``evt_irq`` is high while the queue holds an event whose
-kind is enabled in EVT_ENABLE. Disabled kinds are still queued.
+joins a MIGRATE walk. A PORT_CHANGE dropped for a full queue counts as
+reported. ``evt_irq`` is high while the queue holds an event whose kind is
+enabled in EVT_ENABLE. Disabled kinds are still queued.
 
 
 Registers
@@ -744,7 +753,9 @@ OKAY. Every writable register resets to 0 on core reset, except EVT_ENABLE.
    * - 0x004
      - STATUS
      - RO
-     - [0] ready (sweep done), [1] walk active, [3:2] walk kind, [7:4] walk
+     - [0] ready (sweep done), [1] walk active, low for one cycle at each
+       hand-over between a preempted walk and the MIGRATE walk (a walk has
+       ended when its WALK_END is posted), [3:2] walk kind, [7:4] walk
        ports, [11:8] ``port_up`` as last sampled, [12] firmware walk pending,
        [13] QP command busy, [14] GID command busy
    * - 0x008
@@ -827,17 +838,19 @@ Commands
 --------
 
 A write to WALK_CMD, QP_CMD or GID_CMD starts a command. A write to WALK_CMD
-while a firmware walk is pending, to QP_CMD while it is busy, or to GID_CMD
-while it is busy answers SLVERR and is dropped. A QP_CMD opcode outside 1 to 6
-answers SLVERR and is dropped.
+while a firmware walk is pending, whatever its kind, to QP_CMD while it is
+busy, or to GID_CMD while it is busy answers SLVERR and is dropped. A QP_CMD
+opcode outside 1 to 6 answers SLVERR and is dropped.
 
 A firmware REARM, REBUILD or REPORT walk stays pending (STATUS bit 12) until
 the walker starts it, when no walk runs, no walk waits to restart after a
-preemption and no MIGRATE walk is pending. A firmware MIGRATE walk is taken
-at once. It starts a MIGRATE walk, joins the running one, or preempts a
-running REARM, REBUILD or REPORT walk, as a falling edge of ``port_up`` does.
-A MIGRATE walk command with an empty port set is answered OKAY and does
-nothing: no walk starts and no WALK_END is posted.
+preemption and no MIGRATE walk is pending. A firmware MIGRATE walk that is
+accepted is taken at once. It starts a MIGRATE walk, joins the running one,
+or preempts a running REARM, REBUILD or REPORT walk, as a falling edge of
+``port_up`` does.
+A MIGRATE walk command with an empty port set, written while no firmware walk
+is pending, is answered OKAY and does nothing: no walk starts and no WALK_END
+is posted.
 
 .. list-table::
    :header-rows: 1

@@ -213,10 +213,13 @@ it since, so a firmware read-modify-write never undoes a migration. Firmware
 READ goes straight to the macros with forwarding. The GID table is written by
 firmware directly, because only the receive check reads it.
 
-A lane that leaves a QP Armed while its primary port is down and its alternate
-port is up migrates the QP in the same pass. Without this rule a QP that
-becomes Armed after the migrate walk's scan has passed it would stay on the
-dead port.
+A lane that writes a QP and leaves it valid and Armed while its primary port
+is down and its alternate port is up migrates the QP in the same pass,
+whatever its operation. Without this rule a QP that becomes Armed after the
+migrate walk's scan has passed it, or that firmware gives a live alternate
+after the walk has skipped it, would stay on the dead port. Such a migration
+posts MIGRATIONS_PENDING and is not counted as a migration in any walk, as
+the interface document gives under QP changes.
 
 Walks
 -----
@@ -298,15 +301,17 @@ Events
 
 Events are summaries, so a mass migration cannot flood the 16-entry queue.
 They report a walk's end with its counts, a port change, and one
-MIGRATIONS_PENDING while such an event is unread for migrations outside a
-walk. The walker posts one summary event a cycle, port changes first (lowest
-port first), then WALK_END, then MIGRATIONS_PENDING. A PORT_CHANGE reports a
-port's level whenever it differs from the level last reported. A port that
-falls and rises again while lower ports' changes are posted therefore posts
-nothing, although its fall still starts or joins a migrate walk.
+MIGRATIONS_PENDING, while such an event is unread, for migrations that no
+MIGRATE walk counts. The walker posts one summary event a cycle, port changes
+first (lowest port first), then WALK_END, then MIGRATIONS_PENDING. A
+PORT_CHANGE reports a port's level whenever it differs from the level last
+reported. A port that falls and rises again while lower ports' changes are
+posted therefore posts nothing, although its fall still starts or joins a
+migrate walk.
 
 Every migration sets the QP's unreported bit, and a REPORT walk later posts
-one QP_REPORT event for each unreported QP and clears the bit. A REPORT walk
+one QP_REPORT event for each unreported QP and clears the bit, unless the
+same lane migrates the QP. A REPORT walk
 reserves a queue entry for a candidate as it enters a lane and leaves the
 candidate at the head of the FIFO when it cannot, so it never holds a lane
 while it waits. The reservation is registered, so a REPORT candidate cannot
@@ -510,20 +515,21 @@ checks a cycle, 49 cycles more than the workload run and well within the
 bound. The bound is claimed for the stated load.
 
 When every QP of a walk sits in one bank, that bank's AV and ST grant serves
-the lane read, the lane write and the scan read of each QP. The walk then
-migrates one QP every 3 cycles. A bank holds 256 QPs, so such a walk takes
-768 cycles plus fill, and the banks run measured 780 cycles. The scan
-outranks lane reads while the candidate FIFO is nearly empty, so it is not
-starved. A walk whose QPs lie in two banks keeps those banks busy with three
-accesses per QP, and the banks run measured 910 cycles for 512 QPs in banks 0
-and 2.
+the lane read, the lane write and the scan read of each QP. With four lanes
+the walk then migrates one QP every 3 cycles. A bank holds 256 QPs, so such a
+walk takes 768 cycles plus fill, and the banks run measured 780 cycles. The
+scan outranks lane reads while the candidate FIFO is nearly empty, so it is
+not starved. A walk whose QPs lie in two banks keeps those banks busy with
+three accesses per QP, and the banks run measured 910 cycles for 512 QPs in
+banks 0 and 2.
 
 A port-down that joins a running walk, or a second port that fails in the same
 cycle, adds its QPs to the same walk, and one WALK_END covers every port of
 the walk. The 2,100-cycle bound is therefore measured from the last join. At
-the stated load a MIGRATE walk ends, and ``evt_irq`` rises for its WALK_END,
-within 660 + N cycles of the fall of ``port_up`` for the last port that joined
-it, where N is the number of QPs still Armed on the walk's ports at that fall.
+the stated load and with four lanes a MIGRATE walk ends, and ``evt_irq``
+rises for its WALK_END, within 660 + N cycles of the fall of ``port_up`` for
+the last port that joined it, where N is the number of QPs still Armed on the
+walk's ports at that fall.
 After a join the walk scans 256 rows. A row without candidates takes 2.5
 cycles, because each of the two row slots is held for 5 cycles from its start
 to its merge, so the scan alone takes 640 cycles, and the usual 20 cycles of
@@ -542,9 +548,9 @@ its fall, and WALK_END raised ``evt_irq`` 647 cycles after the last join
 A pending REARM, REBUILD or REPORT walk starts only when the MIGRATE walk has
 ended. A port that rises and falls again less than 660 cycles after each join
 therefore keeps the walk running, and the firmware walk pending, without
-bound. The migrations themselves are not held up. Each QP of a failed port is
-migrated, or skipped, within 1,684 cycles of that port's fall, because the
-scan reaches every row within 256 rows of each join.
+bound. The migrations themselves are not held up. With four lanes each QP of
+a failed port is migrated, or skipped, within 1,684 cycles of that port's
+fall, because the scan reaches every row within 256 rows of each join.
 
 
 Floorplan
@@ -877,26 +883,33 @@ M1 and M2 rails, 0.018 um wide, follow the cell rows. Vertical M5 straps
 cover the core. Over each macro, with a 2 um halo, more M5 straps at 2.7 um
 pitch cross the macro's horizontal M4 supply bars, which repeat every
 0.768 um for each net across its full width, and tie up to M6. M7 straps,
-0.544 um wide at 21.6 um pitch, lie under the M9 straps, because pdngen cannot
-join M6 to M8 without them. They take under a tenth of the M7 tracks.
-Horizontal M8 and vertical M9 straps are 1.6 um wide at 21.6 um pitch, and the
-block pins for VDD and VSS are on M9. M8 and M9 carry power only, and signals
-are routed on M2 to M7.
+0.544 um wide at 21.6 um pitch, lie under every other pair of M9 straps,
+because pdngen cannot join M6 to M8 without them. They take under a tenth of
+the M7 tracks. Horizontal M8 and vertical M9 straps are 1.6 um wide at
+10.8 um pitch, and the block pins for VDD and VSS are on M9. M8 and M9 carry
+power only, and signals are routed on M2 to M7.
 
 Static IR drop is held to 3% of the supply per rail, 0.03 x 0.63 V = 18.9 mV.
 That limit is divided with the level above, whose drops add to this block's.
 This block keeps 2%, 12.6 mV per rail from its M9 pins to any cell or macro
 pin, and leaves 1%, 6.3 mV, to the grid that feeds those pins. The sign-off
 command holds the block to the 3% of the limits, since its configuration
-cannot tighten a limit that the locked file sets, so the 2% is checked
-against the sign-off figure by hand. The macros draw
+cannot tighten a limit that the locked file sets, so ``make signoff`` checks
+the sign-off figure of each rail against the 2% after the sign-off command.
+The macros draw
 4 x 4 mW (AV) + 4 x 4 mW (TPL) + 1 x 4 mW (GID) + 4 x 1.5 mW (ST) = 42 mW.
 These powers come from the abstract SRAM model and are estimates. With an
-allowance of 20 mW for the logic, which the workload run replaces with its
-figure, the block draws about 62 mW, about 98 mA per rail at 0.63 V. More
-than half of it, 36 mW of macros alone, is drawn in the macro band, so the M5
-strap pitch over the macros is the first setting to change if the drop
-exceeds 12.6 mV.
+allowance of 20 mW for the logic, the first estimate of the block is about
+62 mW, about 98 mA per rail at 0.63 V. Sign-off measured 91.0 mW over the
+failover window of the workload run (run R19).
+
+The bumps feed each rail's M9 straps 50 um apart, so most of the drop lies in
+M8 and M9 between bumps, and the worst cells are those farthest from a bump of
+their rail. The M8 and M9 pitch is therefore the setting that governs the
+drop. With straps at 21.6 um pitch sign-off measured 14.7 mV on VDD (run R19),
+over the block's share, and an estimate on a placed database gave 18.7 mV
+with that grid, 18.6 mV with the M5 straps over the macros at half their
+pitch, and 10.9 mV with M8 and M9 at 10.8 um (run G1).
 
 Clock plan
 ----------
@@ -914,9 +927,9 @@ gates' test enable, so gated clocks run in test mode.
 
 In the layout each gate of the RTL is sized up to ICGx3 and split into
 clones with the same inputs, one for each group of at most 24 of its
-registers within a 60 um span, placed at the group's centre. The tree
-builder then reaches every clone, and each clone drives a short tree of its
-own, with leaves no wider than 25 um. Each macro gets a clock buffer of its
+registers whose box is at most 40 um in width plus height, placed at the
+group's centre. The tree builder then reaches every clone, and each clone
+drives a short tree of its own, with leaves no wider than 25 um. Each macro gets a clock buffer of its
 own beside the leaf buffer of its nearest free registers, a leaf buffer more
 than 20 ps of wire from its branch gets a buffer midway, and a chain of
 buffers at the cfg_clk root brings that tree's mean arrival to within a
@@ -976,8 +989,8 @@ below came out of them, each with a testbench case in the review_cases run.
    * - A receive check held for queue room does not request the bank.
      - The held check won the bank every cycle, the lane that had to drain
        the queue never read it, and the block deadlocked.
-   * - A lane that leaves a QP Armed on a dead primary with a live alternate
-       migrates it in the same pass.
+   * - A lane that writes a QP and leaves it Armed on a dead primary with a
+       live alternate migrates it in the same pass.
      - A QP armed after the migrate scan had passed its row stayed on the dead
        port.
    * - A receive post is dropped only while an identical request still waits

@@ -41,12 +41,12 @@ gives no figure here. Records of every run: `runs/README.rst`.
 | hold, every corner | slack >= 0 | +5.38 ps at SS, +4.96 at TT, +3.22 at FF | +10.4 ps at SS, +8.2 at TT, -13.2 at FF (5 endpoints, lanes' QP registers to the AV2 memory's address) |
 | registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 53.2 ps at SS, 50.2 at TT, 48.3 at FF (pass); `flow/check_clocks.tcl`: 49.1 ps slow, 47.4 ps fast (over the project's 30 ps) | 56.1 ps at SS, 55.2 at TT, 54.6 at FF (pass); `flow/check_clocks.tcl`: 49.2 ps slow, 51.6 ps fast |
 | clock slew at TT | at most 60 ps | 40.3 ps (pass) | 89.9 ps at 24 pins of one leaf that a new counter joined |
-| signal slew and capacitance | at most 320 ps | 3 pins over at SS (worst 441 ps), 1 at TT |
+| signal slew and capacitance | at most 320 ps | no pin over (pass) | 3 pins over at SS (worst 441 ps), 1 at TT |
 | routing, DRC, LVS | clean | clean (pass; the deck drew 89 of the die's 442 windows) | clean (pass) |
 | header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) | 4 cycles |
 | 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles (bench `workload`) | 1,549 cycles |
 | failover under a receive check on one bank each cycle | ECO revision: at most 4,628 cycles | not bounded (listed) | 4,109 cycles (pass) |
-| ECO cells added and moved | at most 200 | - | 165 (160 added, 5 moved; pass) |
+| ECO cells added and moved | at most 200 | - | 165 (160 added, 5 moved; pass), and 419 resized in place |
 | frozen ports, pins, pin order, outline, clock tree | unchanged from the base | - | pass (the 12 new loss counters excepted) |
 | SLVT share of cells | at most 35% | 8.0% of 55,635 cells | 8.8% of 55,795 cells |
 | outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 | the same |
@@ -55,7 +55,7 @@ gives no figure here. Records of every run: `runs/README.rst`.
 | hold buffers | (project: as few as the skew allows) | 2,835 at the clock tree stage, 558 at global route, 20 in the repair | the base's |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | the same |
 | power | from the workload | 91.0 mW over the failover window | 91.1 mW |
-| static IR drop | at most 3% per rail | 2.34% (pass) | 2.34% (pass) |
+| static IR drop | 3% per rail, of which the block keeps 2% (12.6 mV) | VDD 2.34% (14.7 mV), over the block's 12.6 mV; VSS 1.98% (12.5 mV) | 2.34%, VDD, over the block's 12.6 mV |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) | pass on the patched RTL |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) | pass on the patched RTL |
 | gate simulation, equivalence | pass | pass | pass (equivalence with the patched RTL's synthesis) |
@@ -63,10 +63,11 @@ gives no figure here. Records of every run: `runs/README.rst`.
 ## Status
 
 skua-apm is **not signed off** as a design: the ECO revision is not
-signed off, and the base revision's own clock check is open. The base
-revision passes the sign-off command, `SIGNOFF PASS` in run R19, a `make
-signoff` from an empty build folder at commit `d586cce`, and again in R20
-at commit `8926b2c`.
+signed off, the base revision's own clock check is open, and in both
+revisions the VDD drop is over the block's share of the IR-drop limit. The
+base revision passes the sign-off command, `SIGNOFF PASS` in run R19, a
+`make signoff` from an empty build folder at commit `d586cce`, and again in
+R20 at commit `8926b2c`.
 
 The last sign-off runs gave these verdicts, as they came:
 
@@ -96,13 +97,15 @@ to their end (`signoff run --release` was not run on either configuration).
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
-  `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`; no RTL
-  change since. The ECO revision's RTL is a patch in `eco/`.
+  `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`. The one
+  change since, the same-pass rule in every lane that writes a QP, is in no
+  layout yet: R19 and E17 were built from the RTL before it. The ECO
+  revision's RTL is a patch in `eco/`.
 - The self-checking testbench: eleven runs pass on the RTL and on the
   synthesized netlist, and sign-off's gate simulation passed on R18r's, R20's,
   E11's and E17's final netlists. The walks run also covers review finding R3-3 (three
   ports falling late in a walk): the walk ends within 660 + N cycles of the
-  last join, measured 647 (`doc/specification.rst`, Failover).
+  last join, measured 647 (specification, Failover).
 - Coverage 99.6% of lines and 99.4% of branches, with no exclusion; every
   drawn mutant is caught. Sign-off's equiv and rtl checks pass on R18r.
 - The Murphi models of the APM protocol and the lane pipeline (`make model`).
@@ -134,12 +137,12 @@ Closed:
   short; its registers more than 50 ps early get a clock delay buffer.
   Sign-off found no routing violation, DRC marker or short, no pin over the
   slew and capacitance limits, port registers within 53.2 ps of the mean
-  (58.8 ps), clock slew 40.3 ps at TT, IR drop 2.34% and 91.0 mW.
+  (58.8 ps), clock slew 40.3 ps at TT, and 91.0 mW.
 - ECO revision: the frozen check (ports, pins, pin order, outline, clock
   tree), the cell budget (165 of 200), the loaded failover bound (4,109
   cycles against 4,628), bench, coverage, mutants, equivalence with the
-  patched RTL's synthesis, gate simulation, routing, DRC, LVS, IR drop and
-  power pass in E17's sign-off; the floorplan and scan check passes on its
+  patched RTL's synthesis, gate simulation, routing, DRC, LVS and power
+  pass in E17's sign-off; the floorplan and scan check passes on its
   final database. The stage's patch generator gives the lanes' and the
   scan's grants, which are asked for only while the walker requests, the
   aging rule's cofactor on the walker's turn, so that the lanes' late
@@ -165,6 +168,14 @@ Open (each is listed in `signoff/pending` with its figure):
   placement estimate's balance), and the same balance at global route (R12:
   stopped with EST-0104, whose cause is in `runs/clock_slew.rst`).
   `flow/skua_apm/port_leaves.tcl` is not in the flow.
+- Static IR drop, both revisions: VDD 2.34% (14.7 mV) in R19, and the
+  same on the same grid in E17, against the block's 12.6 mV (2% of the
+  supply, its share of the 3% limit in the specification); VSS 1.98%
+  (12.5 mV, R19) is within it. The drop lies in M8 and M9 between the
+  bumps, not in the macro band (run G1, `runs/power_grid.rst`). M8 and M9
+  now carry straps at 10.8 um pitch in place of 21.6 um, 10.9 mV on VDD
+  against 18.7 mV by G1's placement estimate; no sign-off has measured
+  that grid yet.
 - ECO setup and hold: -25.4 ps at SS (19 endpoints) and -13.2 ps at FF (5
   endpoints) in E17, both from the lanes' QP registers into the memories'
   addresses through the receive grant, which needs the rule's full
@@ -260,7 +271,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make ci` | the test command: runs `.ci/run`, as CI does |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | testbench and mutants through `signoff` |
-| `make reset-x` | the four-state reset check in Icarus |
+| `make reset-x`, `make reset-x-eco` | the four-state reset check in Icarus, on the base revision's RTL or on the ECO revision's patched RTL |
 | `make model` | both Murphi models and their counterexample variants (about 7 minutes, outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow up to a stage, in `build/flow` |
 | `make place-report` | placement figures, worst paths and a global route for congestion |
@@ -276,7 +287,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make eco` | the ECO revision's layout on the base revision's final database (`FINAL`), into `build/skua_apm_eco`: the patched RTL's synthesis, the patch (`flow/skua_apm/eco_patch.py`, with the grants that need only the walker's turn on the rule's cofactors) placed beside its arbiters with a free site each side of every new cell, its registers on existing clock leaves and in the shortest scan chains, setup repair by threshold voltage and size in up to three rounds within 200 cells added or moved, a detailed route of the changed nets, then repair rounds at SS and at FF on its extraction and a threshold voltage round, `flow/eco_cells.tcl` (cells added, moved and removed against the 200-cell budget), fill, final report, GDS and the scan shift simulation on its final netlist |
 | `make handoff` | the hand-off views of both revisions (LEF abstract, Liberty and SPEF at SS, TT and FF, SDC of each mode) beside their netlist, database and GDS, then the south-edge pin order |
 | `make pin-order` | `doc/south_pins.csv` from the final database |
-| `make signoff` | both revisions: `make signoff-base` builds to GDS and runs the post-route repair (`FINAL=repair`, the default; `FINAL=base` takes the detailed route's result), runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners); `make signoff-eco` builds the ECO revision on that database (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the floorplan check and the clock check at both corners on it; the ECO revision is built and signed off even where the base revision's checks fail, and the target fails if either revision does |
+| `make signoff` | both revisions: `make signoff-base` builds to GDS and runs the post-route repair (`FINAL=repair`, the default; `FINAL=base` takes the detailed route's result), runs `signoff run signoff/skua_apm.toml --record` whole, then the project's own checks (the block's 2% share of the IR drop on each rail, the floorplan and scan check on the final database, the scan shift simulation on the final netlist, the four-state reset check, the clock check at both corners); `make signoff-eco` builds the ECO revision on that database (`make eco`) and runs `signoff run signoff/skua_apm_eco.toml --record`, the IR drop share, the floorplan check and the clock check at both corners on it, and the four-state reset check on the ECO revision's patched RTL; the ECO revision is built and signed off even where the base revision's checks fail, and the target fails if either revision does |
 
 Each flow target up to global route, and `make repair`, first runs `flow/stale_stages.sh`, which
 hashes every stage's inputs and cleans the first stage whose inputs changed in content, with
