@@ -74,8 +74,15 @@
     template_landed[q].push_back(NOT_LANDED);
   endfunction
 
+  // a rebuild writes the qp and migrates one left armed on a dead port
   function automatic void expect_rebuild(int q);
-    template_history[q].push_back(expected_template(qp_now(q)));
+    qp_t next;
+    next = leave_armed(qp_now(q), port_up);
+    if (next != qp_now(q)) begin
+      expect_qp(q, next);
+      return;
+    end
+    template_history[q].push_back(expected_template(next));
     template_landed[q].push_back(NOT_LANDED);
   endfunction
 

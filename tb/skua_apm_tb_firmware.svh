@@ -176,6 +176,46 @@
     if (result !== RESULT_DONE) fail($sformatf("LOAD qp %0d result %0d", q, result));
   endtask
 
+  // firmware LOAD_ALT and SET_STATE with the count that firmware read, where a stale count writes nothing
+  task automatic load_alternate_qp(int q, logic [63:0] alternate, logic [7:0] count);
+    logic [1:0] result;
+    logic [1:0] expected;
+    set_av_register(2, alternate[31:0]);
+    set_av_register(3, alternate[63:32]);
+    set_count_register(32'(count));
+    expected = count == qp_now(q).count ? RESULT_DONE : RESULT_STALE;
+    if (expected == RESULT_DONE) expect_qp(q, leave_armed(load_alternate_words(qp_now(q), alternate), port_up));
+    qp_command(OP_LOAD_ALT, q, result);
+    if (result !== expected)
+      fail($sformatf("LOAD_ALT qp %0d with QP_COUNT %0d result %0d, expected %0d", q, count, result, expected));
+  endtask
+
+  task automatic set_state_qp(int q, logic [1:0] state, logic [7:0] count);
+    logic [1:0] result;
+    logic [1:0] expected;
+    qp_t next;
+    set_count_register(32'(count));
+    set_state_register({29'd0, 1'b1, state});
+    next = qp_now(q);
+    if (!next.valid) expected = RESULT_NO_EFFECT;
+    else if (count != next.count) expected = RESULT_STALE;
+    else expected = RESULT_DONE;
+    if (expected == RESULT_DONE) begin
+      next.state = state;
+      expect_qp(q, leave_armed(next, port_up));
+    end
+    qp_command(OP_SET_STATE, q, result);
+    if (result !== expected)
+      fail($sformatf("SET_STATE qp %0d with QP_COUNT %0d result %0d, expected %0d", q, count, result, expected));
+  endtask
+
+  task automatic build_qp(int q);
+    logic [1:0] result;
+    expect_rebuild(q);
+    qp_command(OP_BUILD, q, result);
+    if (result !== RESULT_DONE) fail($sformatf("BUILD qp %0d result %0d", q, result));
+  endtask
+
   // firmware READ; the data registers then hold the qp
   task automatic read_qp(input int q, output qp_t qp, output logic [127:0] template_word);
     logic [1:0] result;

@@ -232,11 +232,28 @@ package skua_apm_tb_pkg;
     return next;
   endfunction
 
-  // a lane that leaves a qp armed on a dead port with a live alternate migrates it at once
+  // firmware LOAD_ALT keeps the primary path, state and count
+  function automatic qp_t load_alternate_words(qp_t old, logic [63:0] alternate);
+    qp_t next;
+    next = old;
+    next.alternate = alternate;
+    next.alternate_port = av_port(alternate);
+    return next;
+  endfunction
+
+  // a lane that writes a qp and leaves it armed on a dead port with a live alternate migrates it at once
   function automatic qp_t leave_armed(qp_t qp, logic [3:0] port_status);
     if (is_armed(qp) && !port_status[qp.primary_port] && port_status[qp.alternate_port])
       return migrate_qp(qp);
     return qp;
+  endfunction
+
+  // a report lane clears the unreported bit, and a migration in the same pass sets it again
+  function automatic qp_t report_qp(qp_t qp, logic [3:0] port_status);
+    qp_t next;
+    next = qp;
+    next.unreported = 1'b0;
+    return leave_armed(next, port_status);
   endfunction
 
   // receive path selection

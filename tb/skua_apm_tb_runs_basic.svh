@@ -194,15 +194,8 @@
     qpns = '{300, 7};
 
     // a matching count and a stale one
-    set_state_register({29'd0, 1'b1, REARM});
     foreach (qpns[i]) begin
-      for (int stale = 0; stale < 2; stale++) begin
-        set_count_register(32'(qp_now(qpns[i]).count + 8'(stale)));
-        qp_command(OP_SET_STATE, qpns[i], result);
-        if (result !== RESULT_NO_EFFECT)
-          fail($sformatf("SET_STATE of invalid qp %0d with QP_COUNT %0d result %0d, expected NO_EFFECT", qpns[i],
-                         written_count, result));
-      end
+      for (int stale = 0; stale < 2; stale++) set_state_qp(qpns[i], REARM, qp_now(qpns[i]).count + 8'(stale));
       qp_command(OP_MIGRATE, qpns[i], result);
       if (result !== RESULT_NO_EFFECT)
         fail($sformatf("MIGRATE of invalid qp %0d result %0d, expected NO_EFFECT", qpns[i], result));

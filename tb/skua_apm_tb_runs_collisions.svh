@@ -1,7 +1,6 @@
   // lookups and receive checks of a qp that a lane holds: old then new words, never back
   task automatic collide_forwarding();
     logic [1:0] result;
-    qp_t next;
     for (int q = 704; q < 720; q++) load_armed_qp(q, 0, 1, 1);
     quiesce();
     tx_pool.delete();
@@ -23,13 +22,7 @@
     wait_cycles(10);
 
     // set state to rearm, then the receive traffic arms it again (DR-10)
-    set_count_register(32'd1);
-    set_state_register({29'd0, 1'b1, REARM});
-    next = qp_now(709);
-    next.state = REARM;
-    expect_qp(709, next);
-    qp_command(OP_SET_STATE, 709, result);
-    if (result !== RESULT_DONE) fail($sformatf("SET_STATE of qp 709 result %0d", result));
+    set_state_qp(709, REARM, 8'd1);
     wait_cycles(30);
     rx_mode = RX_IDLE;
     rx_drain();
@@ -38,8 +31,7 @@
     // load and build under lookups
     load_armed_qp(709, 1, 2, 1);
     wait_cycles(10);
-    qp_command(OP_BUILD, 709, result);
-    if (result !== RESULT_DONE) fail($sformatf("BUILD of qp 709 result %0d", result));
+    build_qp(709);
     wait_cycles(10);
     note($sformatf("qp 709 lookups %0d, receive checks %0d, arm posts %0d", tx_responses[0] + tx_responses[1] +
                    tx_responses[2] + tx_responses[3], rx_responses, rx_arm_posts));
@@ -118,6 +110,8 @@
     qp_t final_qp;
     qp_t other;
     int walk_done;
+    int walk_open;
+    int index;
     int irq_cycle;
     int qpns [$];
 
@@ -201,14 +195,17 @@
 
     // each outcome is one of the two orders (DR-1)
     walk_done = 256;
+    walk_open = 0;
     for (int i = 0; i < 8; i++) begin
       other = original[i];
       case (i)
+        // a LOAD_ALT ahead of the walk migrates the qp itself, and the walk does not count it
         0, 5: begin
-          other.alternate = (i == 0) ? new_alternate : late_alternate;
-          other.alternate_port = av_port(other.alternate);
-          if (result[i] == RESULT_DONE) final_qp = migrate_qp(other);
-          else if (result[i] == RESULT_STALE) final_qp = migrate_qp(original[i]);
+          other = load_alternate_words(original[i], (i == 0) ? new_alternate : late_alternate);
+          if (result[i] == RESULT_DONE) begin
+            final_qp = leave_armed(other, port_up);
+            if (is_migrated(final_qp)) walk_done--;
+          end else if (result[i] == RESULT_STALE) final_qp = migrate_qp(original[i]);
           else fail($sformatf("LOAD_ALT qp %0d result %0d", target[i], result[i]));
         end
         1, 6: begin
@@ -219,9 +216,11 @@
           end else if (result[i] == RESULT_STALE) final_qp = migrate_qp(original[i]);
           else fail($sformatf("SET_STATE qp %0d result %0d", target[i], result[i]));
         end
+        // BUILD leaves the same words in either order, so the walk count stays open by one
         2: begin
           if (result[i] != RESULT_DONE) fail($sformatf("BUILD qp %0d result %0d", target[i], result[i]));
           final_qp = migrate_qp(original[i]);
+          walk_open++;
         end
         3: begin
           if (result[i] == RESULT_DONE) walk_done--;
@@ -247,10 +246,13 @@
 
     // one walk end, one port change and one pending event for the migrations outside the walk
     collect_events(words);
-    if (words.size() != 3 || count_word(words, port_change_event(2, 1'b0)) != 1
-        || count_word(words, walk_end_event(WALK_MIGRATE, 4'b0100, walk_done, 0)) != 1
+    index = walk_end_index(words, WALK_MIGRATE);
+    if (words.size() != 3 || count_word(words, port_change_event(2, 1'b0)) != 1 || index < 0
+        || words[index][25:22] != 4'b0100 || words[index][10:0] != 0 || int'(words[index][21:11]) > walk_done
+        || int'(words[index][21:11]) < walk_done - walk_open
         || count_word(words, pending_event()) != 1) begin
-      fail($sformatf("events after the raced walk: %p, expected walk end with %0d migrated", words, walk_done));
+      fail($sformatf("events after the raced walk: %p, expected walk end with %0d to %0d migrated", words,
+                     walk_done - walk_open, walk_done));
     end
     tx_sweep(qpns);
     @(negedge core_clk);
@@ -303,23 +305,14 @@
   // migration counts past 127, one qp in each bank, by firmware set_state and migrate
   task automatic collide_counts();
     logic [1:0] result;
-    qp_t next;
     int qpns [$];
     qpns = '{720, 721, 722, 723};
     foreach (qpns[i]) load_armed_qp(qpns[i], i, (i + 1) % 4, 1);
     quiesce();
-    set_state_register({29'd0, 1'b1, ARMED});
     for (int round = 0; round < 130; round++) begin
       foreach (qpns[i]) begin
-        next = qp_now(qpns[i]);
-        if (round > 0) begin
-          set_count_register(32'(next.count));
-          next.state = ARMED;
-          expect_qp(qpns[i], next);
-          qp_command(OP_SET_STATE, qpns[i], result);
-          if (result !== RESULT_DONE) fail($sformatf("SET_STATE of qp %0d result %0d", qpns[i], result));
-        end
-        expect_qp(qpns[i], migrate_qp(next));
+        if (round > 0) set_state_qp(qpns[i], ARMED, qp_now(qpns[i]).count);
+        expect_qp(qpns[i], migrate_qp(qp_now(qpns[i])));
         qp_command(OP_MIGRATE, qpns[i], result);
         if (result !== RESULT_DONE) fail($sformatf("MIGRATE of qp %0d result %0d", qpns[i], result));
       end

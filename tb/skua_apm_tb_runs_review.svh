@@ -215,12 +215,7 @@
     quiesce();
     for (int q = 0; q < 1024; q++) begin
       if (reported[q] != expected[q]) fail($sformatf("qp %0d reported %0d, expected %0d", q, reported[q], expected[q]));
-      if (reported[q]) begin
-        qp_t next;
-        next = qp_now(q);
-        next.unreported = 1'b0;
-        force_expect(q, next);
-      end
+      if (reported[q]) force_expect(q, report_qp(qp_now(q), port_up));
     end
     check_qp(700, "review case 5");
     tx_sweep(failover);
@@ -413,6 +408,126 @@
     expect_reg(REG_STATUS, 32'h0000_0F01, 32'h0000_7FFF, "status after two resets");
   endtask
 
+  function automatic void expect_migrated_to(int q, int port, logic [7:0] count);
+    qp_t qp;
+    qp = qp_now(q);
+    if (!qp.valid || qp.state != MIGRATED || qp.primary_port != 2'(port) || qp.count != count || !qp.unreported)
+      fail($sformatf("bench: qp %0d not expected migrated to port %0d with count %0d", q, port, count));
+  endfunction
+
+  // events whose order the walker leaves free
+  task automatic expect_event_set(logic [31:0] words [$], logic [31:0] expected [$], string what);
+    bit same;
+    same = words.size() == expected.size();
+    foreach (expected[i]) if (count_word(words, expected[i]) != count_word(expected, expected[i])) same = 1'b0;
+    if (!same) fail($sformatf("%s: events %p, expected %p in any order", what, words, expected));
+  endtask
+
+  // a lane of any kind that writes a qp left armed on a dead primary port with a live alternate migrates
+  // it in the same pass. Ports 0 and 1 fall in one cycle and the migrate walk skips qps 40 and 41, whose
+  // alternate is down too. Port 1 then returns without a walk.
+  task automatic review_same_pass();
+    logic [1:0] result;
+    logic [31:0] words [$];
+    logic [31:0] expected [$];
+    logic [63:0] primary;
+    int qpns [$];
+    core_reset_idle();
+    set_random_ports();
+
+    // qp 46 migrated once onto port 0, so that it is unreported
+    primary = random_av(1, 1'b1);
+    load_qp(46, primary, random_alternate(primary, 0, 1'b1), 1'b1, ARMED);
+    expect_qp(46, migrate_qp(qp_now(46)));
+    qp_command(OP_MIGRATE, 46, result);
+    if (result !== RESULT_DONE) fail($sformatf("MIGRATE of qp 46 result %0d", result));
+
+    for (int q = 40; q < 42; q++) begin
+      primary = random_av(0, 1'b1);
+      load_qp(q, primary, random_alternate(primary, 1, 1'b1), 1'b1, ARMED);
+    end
+    expect_events('{pending_event()}, "same pass, before the ports fall");
+
+    // ports 0 and 1 down
+    @(negedge core_clk);
+    port_up = 4'hC;
+    wait_cycles(8);
+    wait_walks_idle(4000);
+    expect_events('{port_change_event(0, 1'b0), port_change_event(1, 1'b0),
+                    walk_end_event(WALK_MIGRATE, 4'b0011, 0, 2)}, "same pass, ports 0 and 1 down");
+
+    // armed behind the walk while the alternate port is down
+    set_state_qp(46, ARMED, 8'd1);
+    for (int q = 42; q < 44; q++) begin
+      primary = random_av(0, 1'b1);
+      load_qp(q, primary, random_alternate(primary, 1, 1'b1), 1'b1, ARMED);
+    end
+
+    // port 1 up
+    @(negedge core_clk);
+    port_up = 4'hE;
+    wait_cycles(30);
+    expect_events('{port_change_event(1, 1'b1)}, "same pass, port 1 up");
+
+    // LOAD_ALT and BUILD
+    load_alternate_qp(40, random_alternate(qp_now(40).primary, 1, 1'b1), 8'd0);
+    build_qp(41);
+    wait_cycles(100);
+    for (int q = 40; q < 42; q++) begin
+      expect_migrated_to(q, 1, 8'd1);
+      check_qp(q, "same pass, LOAD_ALT and BUILD");
+    end
+    expect_events('{pending_event()}, "same pass, LOAD_ALT and BUILD");
+
+    // stale commands write nothing
+    load_alternate_qp(42, random_alternate(qp_now(42).primary, 1, 1'b1), 8'd1);
+    set_state_qp(43, ARMED, 8'd1);
+    wait_cycles(20);
+    for (int q = 42; q < 44; q++) check_qp(q, "same pass, stale commands");
+    collect_events(words);
+    if (words.size() != 0) fail($sformatf("same pass, stale commands: events %p", words));
+
+    // report walk, in which qp 46 is reported with the words it had and migrated
+    qpns = '{40, 41, 46};
+    expected.delete();
+    foreach (qpns[i]) begin
+      expected.push_back(qp_report_event(qp_now(qpns[i]).count, qp_now(qpns[i]).primary_port, qpns[i]));
+      expect_qp(qpns[i], report_qp(qp_now(qpns[i]), port_up));
+    end
+    expected.push_back(walk_end_event(WALK_REPORT, 4'b0000, 3, 0));
+    expected.push_back(pending_event());
+    walk_command(WALK_REPORT, 4'b0000, 0);
+    await_walk_end(WALK_REPORT, 4000, words);
+    expect_event_set(words, expected, "same pass, report walk");
+    expect_migrated_to(46, 1, 8'd2);
+    foreach (qpns[i]) check_qp(qpns[i], "same pass, report walk");
+
+    // qp 46 stays unreported
+    expected = '{qp_report_event(qp_now(46).count, qp_now(46).primary_port, 46),
+                 walk_end_event(WALK_REPORT, 4'b0000, 1, 0)};
+    expect_qp(46, report_qp(qp_now(46), port_up));
+    walk_command(WALK_REPORT, 4'b0000, 0);
+    await_walk_end(WALK_REPORT, 4000, words);
+    if (words != expected) fail($sformatf("same pass, second report walk: events %p, expected %p", words, expected));
+
+    // rebuild walk of port 0, which counts qps 42 and 43 as rebuilt
+    for (int q = 42; q < 44; q++) expect_rebuild(q);
+    walk_command(WALK_REBUILD, 4'b0000, 0);
+    await_walk_end(WALK_REBUILD, 4000, words);
+    expect_event_set(words, '{walk_end_event(WALK_REBUILD, 4'b0001, 2, 0), pending_event()},
+                     "same pass, rebuild walk");
+    quiesce();
+    for (int q = 42; q < 44; q++) expect_migrated_to(q, 1, 8'd1);
+    qpns = '{40, 41, 42, 43, 46};
+    foreach (qpns[i]) check_qp(qpns[i], "same pass, rebuild walk");
+    tx_sweep(qpns);
+
+    @(negedge core_clk);
+    port_up = 4'hF;
+    wait_cycles(4);
+    expect_events('{port_change_event(0, 1'b1)}, "same pass, port 0 up");
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 400000;
     start_run();
@@ -425,4 +540,5 @@
     review_reset_read();
     review_report_last_entry();
     review_pending_behind_ports();
+    review_same_pass();
   endtask

@@ -23,7 +23,7 @@
     foreach (qpns[i]) begin
       next = qp_now(qpns[i]);
       next.state = state;
-      expect_qp(qpns[i], next);
+      expect_qp(qpns[i], leave_armed(next, port_up));
     end
   endfunction
 
@@ -131,8 +131,6 @@
 
   // templates follow SET_STATE and a port register change once rebuilt (DR-10)
   task automatic walks_rebuild();
-    logic [1:0] result;
-    qp_t next;
     int lower [$];
     int upper [$];
     logic [31:0] words [$];
@@ -141,17 +139,8 @@
 
     // set_state to rearm clears MigReq; a stale count changes nothing
     foreach (all_qpns[i]) if (all_qpns[i] % 300 == 3) begin
-      next = qp_now(all_qpns[i]);
-      set_count_register(32'(next.count - 8'd1));
-      set_state_register({29'd0, 1'b1, REARM});
-      qp_command(OP_SET_STATE, all_qpns[i], result);
-      if (result !== RESULT_STALE)
-        fail($sformatf("SET_STATE with an old count on qp %0d result %0d", all_qpns[i], result));
-      set_count_register(32'(next.count));
-      next.state = REARM;
-      expect_qp(all_qpns[i], next);
-      qp_command(OP_SET_STATE, all_qpns[i], result);
-      if (result !== RESULT_DONE) fail($sformatf("SET_STATE on qp %0d result %0d", all_qpns[i], result));
+      set_state_qp(all_qpns[i], REARM, qp_now(all_qpns[i]).count - 8'd1);
+      set_state_qp(all_qpns[i], REARM, qp_now(all_qpns[i]).count);
     end
     quiesce();
     tx_sweep(all_qpns);
@@ -267,11 +256,7 @@
                                            pending_seen));
     rx_drain();
     expect_reg(REG_EVT_STATUS, 32'd0, 32'h0000_FF1F, "queue after the report walk");
-    for (int q = 0; q < 1024; q++) begin
-      next = qp_now(q);
-      next.unreported = 1'b0;
-      force_expect(q, next);
-    end
+    for (int q = 0; q < 1024; q++) if (reported[q]) force_expect(q, report_qp(qp_now(q), port_up));
     check_qp(0, "reported");
     check_qp(603, "reported");
 
