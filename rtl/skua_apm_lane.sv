@@ -244,7 +244,7 @@ module skua_apm_lane
         OP_LOAD: begin
           write_needed = 1'b1;
           base_state = fw_state[1:0];
-          end
+        end
         OP_LOAD_ALT: begin
           write_needed = count_match;
           result = count_match ? RESULT_DONE : RESULT_STALE;
@@ -252,7 +252,7 @@ module skua_apm_lane
         OP_SET_STATE: begin
           write_needed = current.valid && count_match;
           base_state = fw_state[1:0];
-            if (!current.valid) begin
+          if (!current.valid) begin
             result = RESULT_NO_EFFECT;
           end else if (!count_match) begin
             result = RESULT_STALE;
