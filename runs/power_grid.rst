@@ -49,6 +49,8 @@ nearest strap of its rail. The 2% share is checked by
 ``flow/check_ir_share.py`` on the sign-off figures; the new grid has no
 sign-off figure yet.
 
-The estimate on the flow's own database of the old grid read 17.7 mV on VDD
-and 12.3 mV on VSS, 1 mV below the same grid rebuilt by pdngen in another
-session; the comparison above uses rebuilt grids only.
+On the flow's own databases, whose grids the floorplan stage built, the
+estimate read 17.7 mV on VDD and 12.3 mV on VSS with the old grid (the
+placement above) and 10.4 mV and 9.3 mV with the new one (R22's placement,
+the same RTL and cell count), 1 mV or so below the grids that pdngen rebuilt
+in another session.

@@ -35,6 +35,13 @@ holds R19's recorded figures, equal to R18r's and R20's, and E17's. Run
 R21, a rebuild of the base revision on another machine, was not ended and
 gives no figure here. Records of every run: `runs/README.rst`.
 
+R19 and E17 are layouts of the RTL before commit `e5b9cf2` and of the grid
+with M8 and M9 straps at 21.6 um pitch. Commit `e5b9cf2` applies the
+same-pass rule in every lane that writes a QP, which that RTL applied only
+in receive ARM, LOAD and SET_STATE lanes, and halves the M8 and M9 pitch.
+No layout of the current RTL and grid has reached sign-off: run R22, `make
+signoff` at that commit from an empty build folder, R22_STATE
+
 | target | limit | base revision (R19 = R18r = R20, sign-off) | ECO revision (E17, sign-off) |
 |---|---|---|---|
 | core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +1.68 ps (+96.1 at TT, +135.6 at FF; R15 before the repair: -38.8 ps) | -25.4 ps, 19 endpoints, 204.5 ps in all (E11: -150.7 ps) |
@@ -62,12 +69,13 @@ gives no figure here. Records of every run: `runs/README.rst`.
 
 ## Status
 
-skua-apm is **not signed off** as a design: the ECO revision is not
-signed off, the base revision's own clock check is open, and in both
-revisions the VDD drop is over the block's share of the IR-drop limit. The
-base revision passes the sign-off command, `SIGNOFF PASS` in run R19, a
-`make signoff` from an empty build folder at commit `d586cce`, and again in
-R20 at commit `8926b2c`.
+skua-apm is **not signed off** as a design: no layout of the current RTL
+has been signed off (R22 is the first, above), the ECO revision is not
+signed off, the base revision's own clock check is open, and in R19 and
+E17 the VDD drop is over the block's share of the IR-drop limit. The base
+revision of the earlier RTL passed the sign-off command, `SIGNOFF PASS` in
+run R19, a `make signoff` from an empty build folder at commit `d586cce`,
+and again in R20 at commit `8926b2c`.
 
 The last sign-off runs gave these verdicts, as they came:
 
@@ -200,6 +208,14 @@ Open (each is listed in `signoff/pending` with its figure):
   after the FF round). The counters' leaf in E17 (`clknet_leaf_30`) still
   reads low by its estimate, so the leaf choice may not hold the clock
   slew once the leaf is routed again.
+- Testbench limits found with the same-pass case: the bench predicts the
+  rule from `port_up` as it stands when it predicts, so a port change
+  racing a writing lane is not predicted, and no run makes one beyond the
+  raced walk of the collisions run, where a BUILD racing the walk leaves
+  the walk's count one of two values; the random mutant draw did not fall
+  on the rule's line (two mutants of it made by hand, the old walk
+  exclusion and the rule without the write condition, were caught by
+  `review_cases`).
 - Receive load bound of the base revision, and the aging run: the base
   keeps the receive check ahead of the walker (review finding DR-6); both
   belong to the ECO revision.
@@ -234,13 +250,14 @@ detailed route's violation counts after passes 0 and 1 (38,161 and
 alone takes over 10 hours on such a machine.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
-the four-state reset check, the flow through detailed placement,
-`signoff run --early` on the placed database, the floorplan and scan check,
-and the scan shift simulation on the placed netlist. It passed all six
-steps in 30 minutes (beside R21's detailed route) in a clean clone, with an
-empty HOME, of commit `9a8179a`, which has every flow, constraint and test
-file of the latest commit; the commits after it change only the README
-and `runs/`.
+the four-state reset check on the base revision's RTL and on the ECO
+revision's patched RTL, the flow through detailed placement, `signoff run
+--early` on the placed database, the floorplan and scan check, and the scan
+shift simulation on the placed netlist. It passed all seven steps in 20
+minutes (beside R22's clock tree and global route) in a clean clone, with
+an empty HOME, of commit `16b316c`, which has every RTL, flow, constraint
+and test file of the latest commit; the commits after it change only the
+README, the documents, `signoff/pending` and `runs/`.
 
 ## Layout of the repository
 
