@@ -867,3 +867,82 @@ stopped in pass 3 of the detailed route, 5 h 24 min after it began, so
 that the session's records could land in time; the build folder keeps
 every stage up to the global route, and the detailed route starts again
 from it.
+
+R22: the base revision with the same-pass rule in every writing lane and M8 and M9 at 10.8 um
+--------------------------------------------------------------------------------------------
+
+R22 is ``make signoff`` in the repository's checkout at commit ``e5b9cf2``
+(the lane's same-pass rule for every lane that writes a QP, and M8 and M9
+straps at 10.8 um pitch), from a build folder that held only a ``make
+place`` of the same RTL made 20 minutes before, whose synthesis the stage
+hash kept: 8 threads, and 14 for the detailed route. The commits after it
+change the testbench, the documents, ``runs/`` and the lane's indentation,
+which the run's checkout keeps as ``e5b9cf2`` had it. Stage times, with
+CI's 20 minutes and the estimates of ``power_grid.rst`` beside the first
+hour::
+
+    floorplan to detailed placement     13 min
+    clock tree                          14 min   5,968 hold buffers
+    global route                        28 min
+    detailed route, pass 0              36 min   36,986 violations (R19: 38,161)
+    detailed route, pass 1                       10,894 violations (R19: 12,369)
+    detailed route, passes 2 to 7                9,620, 1,011, 255, 48, 11, 10
+    detailed route in all             2 h 58 min   9 violations at its end (R19: 154 after pass 10)
+    post-route repair round 1         21 min   -142.40 ps before (extraction, SS and FF, the flow's
+                                               constraints), +4.37 ps after by its estimate; 36 hold
+                                               buffers, 8 slew buffers, 197 nets routed again, 0 violations
+    post-route repair round 2         21 min   -42.59 ps before (extraction), +10.03 ps after by its
+                                               estimate, RSZ-0062 on the flow's shift-enable paths;
+                                               23 port buffers, 1 clock delay buffer, 0 violations
+    post-route repair round 3                  -43.54 ps before (extraction, SS alone); stopped in its route
+
+The run was stopped in the third of the five repair rounds, 5 h after
+it began, so that the session's records could land within six hours; no
+sign-off ran on R22. Rounds 1 and 2 each ended positive by their own
+estimates, and the extractions after them read -42.59 and -43.54 ps, so the
+second round gained nothing once routed; R19's rounds read +10.5 to +11.0 ps
+by their estimates and its sign-off +1.68 ps. Whether rounds 3 to 5 would
+have closed it was not seen.
+
+At the placement, the new RTL gives the same figures as before the grid
+changed (42,025 cells, +1.2 ps with ideal clocks, the lanes' evaluation
+paths +96 ps). At global route (``flow/endpoint_classes.tcl``, func mode,
+scaled estimate) setup is -239.0 ps against R19's -87.58 ps, and hold at FF
+-2.1 ps (22 endpoints, a lane's QP register into an AV memory's address),
+with 53,485 cells against R19's 55,685::
+
+  class, start -> end                                          endpoints   worst, ps
+  u_walker.gen_lane -> u_xbar.gen_bank                                 4      -239.0
+  u_walker.gen_lane -> u_walker.gen_lane                              34       -72.3
+  u_walker.gen_lane -> memory av                                      10        -4.9
+
+The worst path runs from lane 3's QP register through the bank compare to
+``_64915_``, a NAND2x1 that drives a 2-pin net of 47.3 fF at 778 ps of slew
+into bank 3's template register. Its two pins stand in the channels on
+either side of the TPL1 and AV2 memories, 47 um apart at the same height
+(y 44.5 um), and its global route leaves the macro row to the south (down
+to y 8.5 um) on M2 and M3, 238 guides, rather than crossing the memories on
+M5 to M7, although the global route has no overflow; the stage's slew
+repair left it. The lanes' own paths (a lane's command
+code through the evaluation to its template offer, -72.3 ps) are the ones
+that the same-pass change lengthens, since every lane's migrate decision
+now waits for its write condition, and they lose 34 ps more to the tree's
+skew.
+
+Round 2's database on round 3's extraction, func mode at SS
+(``flow/endpoint_classes.tcl``, ``CLASS_SPEF``)::
+
+  class, start -> end                                          endpoints   worst, ps
+  u_walker.gen_lane -> u_walker.gen_lane                              23       -37.7
+  port tx2 -> u_tx                                                    11        -1.2
+  u_walker.gen_lane -> memory av                                       5         3.9
+  u_walker.gen_lane -> u_xbar.gen_bank                                 7        12.4
+
+The detoured net of the global route no longer limits (bank paths +12.4
+ps). What is left lies in the lanes' evaluation stage, from a lane's command
+and read registers through the migrate decision, which now waits for each
+operation's write condition (the count compare of LOAD_ALT and SET_STATE
+among them), to the lane's template offer. The next step is in the RTL: the
+write conditions can be decoded a stage earlier, in the select stage, from
+the bank's read data, so that the migrate decision sees them from a
+register; it was not made or tried.

@@ -40,7 +40,11 @@ with M8 and M9 straps at 21.6 um pitch. Commit `e5b9cf2` applies the
 same-pass rule in every lane that writes a QP, which that RTL applied only
 in receive ARM, LOAD and SET_STATE lanes, and halves the M8 and M9 pitch.
 No layout of the current RTL and grid has reached sign-off: run R22, `make
-signoff` at that commit from an empty build folder, R22_STATE
+signoff` at that commit from an empty build folder, routed clean in
+detail and was stopped in the third of its five post-route repair rounds
+so that the records could land: by round 2's extraction the func mode
+misses setup by 37.7 ps at SS, on 23 paths of the lanes' evaluation stage,
+which the same-pass change lengthens (`runs/route_passes.rst`, R22).
 
 | target | limit | base revision (R19 = R18r = R20, sign-off) | ECO revision (E17, sign-off) |
 |---|---|---|---|
@@ -106,8 +110,9 @@ to their end (`signoff run --release` was not run on either configuration).
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
   `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`. The one
-  change since, the same-pass rule in every lane that writes a QP, is in no
-  layout yet: R19 and E17 were built from the RTL before it. The ECO
+  change since, the same-pass rule in every lane that writes a QP, has
+  one layout, R22, which did not reach sign-off; R19 and E17 were built
+  from the RTL before it. The ECO
   revision's RTL is a patch in `eco/`.
 - The self-checking testbench: eleven runs pass on the RTL and on the
   synthesized netlist, and sign-off's gate simulation passed on R18r's, R20's,
@@ -208,6 +213,13 @@ Open (each is listed in `signoff/pending` with its figure):
   after the FF round). The counters' leaf in E17 (`clknet_leaf_30`) still
   reads low by its estimate, so the leaf choice may not hold the clock
   slew once the leaf is routed again.
+- The current RTL and grid (R22): setup -37.7 ps at SS in the func mode
+  after two of five post-route repair rounds, on the lanes' evaluation
+  stage from the command and read registers through the migrate decision,
+  which now waits for each operation's write condition, to the template
+  offer. Decoding the write conditions in the select stage, so that the
+  decision sees them from a register, is the next change; it has not been
+  made.
 - Testbench limits found with the same-pass case: the bench predicts the
   rule from `port_up` as it stands when it predicts, so a port change
   racing a writing lane is not predicted, and no run makes one beyond the
@@ -229,6 +241,12 @@ below), longer than one working session can hold with its records;
 release 1.0 needs that run from a clean checkout of one commit, and it has
 not been made. The ECO revision can be built only from a build folder that
 holds a routed base revision.
+
+Run R22, `make signoff` at commit `e5b9cf2`, ran on this kind of machine at
+R19's speed: floorplan to detailed placement 13 min, clock tree 14 min,
+global route 28 min, detailed route 2 h 58 min (9 violations at its end),
+two repair rounds of 21 min each; it was stopped in the third round, 5 h
+in.
 
 Run R19, `make signoff` in a clean clone of commit `d586cce` from an empty
 build folder (8 threads, 14 for the detailed route and the repair's
