@@ -3,7 +3,10 @@
 # The flow decides by file dates, so a stage whose inputs changed in content but not in date would be
 # kept, and a checkout that only touches dates would redo everything. Each stage's inputs are hashed
 # here, and the first stage whose hash differs from the one it was built with is cleaned, with
-# every stage after it.
+# every stage after it. The inputs of each stage that keeps its results are then dated back to a
+# fixed day before any build, so that the flow's date rules agree with the hashes: a new checkout
+# dates every file at the time of the checkout, which made the flow synthesize and place again over
+# a routed build folder whose hashes all held.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,10 +32,14 @@ common=$(sha1sum $block/config.mk | cut -d' ' -f1)
 results=build/flow/results/asap7/skua_apm/base
 
 stale=""
+kept=""
 for stage in $stages; do
   hash=$( (echo "$common"; cat ${inputs[$stage]}) | sha1sum | cut -d' ' -f1)
   if [ -z "$stale" ] && [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" != "$hash" ]; then
     stale=$stage
+  fi
+  if [ -z "$stale" ] && [ -f "$stamps/$stage" ]; then
+    kept="$kept $stage"
   fi
   if [ -n "$stale" ]; then
     echo "flow: $stage inputs changed, its results are cleaned"
@@ -56,4 +63,13 @@ done
 # the new hashes stand once the stages are rebuilt; a stage that was never built records them now
 for stage in $stages; do
   mv "$stamps/$stage.next" "$stamps/$stage"
+done
+
+# a kept stage's inputs, and the configuration while synthesis is kept, date from before any build
+old_day="2000-01-01 00:00:00 UTC"
+for stage in $kept; do
+  touch -d "$old_day" ${inputs[$stage]}
+  if [ "$stage" = synth ]; then
+    touch -d "$old_day" $block/config.mk
+  fi
 done
