@@ -519,7 +519,9 @@ class Patch:
         moved = []
         for net, (counterparts, loads) in self.splits.items():
             for instance, pin in loads:
-                if instance in self.base.instances:
+                # a register among the loads ends the loop, so its outputs stay leaves: in R22's
+                # database the new next state of the receive unit's read_valid reads that register
+                if instance in self.base.instances and self.combinational(self.base, instance):
                     cell = self.cells[self.base.instances[instance][0]]
                     moved += [self.base.pins[instance][name] for name in cell.outputs() if name in self.base.pins[instance]]
         self.exclusions = {"substitution": self.tainted, "split": self.fan_out(moved), "endpoint": set()}
