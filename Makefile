@@ -193,7 +193,7 @@ finish: route
 	TMPDIR=/tmp $(ORFS) finish
 
 # picture of the final database with its signal wires
-# post-route repair on the detailed route, as a flow variant of its own, in five rounds. each round
+# post-route repair on the detailed route, as a flow variant of its own, in seven rounds. each round
 # extracts its input in a session of its own, lists the drivers of clock pins over the clock slew
 # bound at TT (flow/clock_slew.tcl) and the registers whose clock comes too early
 # (flow/clock_early.tcl), then repairs within its bounds, legalizes and routes only the changed nets
@@ -209,8 +209,12 @@ finish: route
 # threshold voltages alone, which keeps every wire, so that its timing is the extracted one: a
 # round that resizes or buffers judges those nets from placement, and their routes come out slower
 # (R18's third round: +11.0 ps estimated, -0.21 ps once routed; a fifth round of the same kind with
-# 20 ps of margin read +20.1 ps and gave -21.0 ps). the flow's fill, final report and GDS then run
-# on the fifth.
+# 20 ps of margin read +20.1 ps and gave -21.0 ps). a sixth round mends, on the fifth's extraction,
+# what is still over the slew limit or under zero setup slack, with a buffer halfway to each net's
+# loads over the limit and setup repair without buffers (flow/skua_apm/repair_last.tcl; R22's fifth
+# round left 12 pins at up to 384 ps of slew on two nets that the third round had buffered, and
+# -23.8 ps at sign-off on the test_mode tree), and a seventh swaps threshold voltages again on the
+# sixth's extraction. the flow's fill, final report and GDS then run on the seventh.
 REPAIR := build/flow/results/asap7/skua_apm/repair
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair
 REPAIR_LOGS := build/flow/logs/asap7/skua_apm
@@ -251,17 +255,37 @@ repair: route
 $(REPAIR)/6_final.gds: $(REPAIR)/5_2_route.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# the threshold voltage round at SS (flow/skua_apm/repair_vt.tcl), on the fourth round's
-# extraction and the constraints on its tree, with no route
-$(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round4.odb
-	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair5_extract \
-	  EXTRACT_ODB=5_2_route_round4.odb EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair5_routed.spef
-	$(call round_sdc,$(REPAIR)/5_2_route_round4.odb,$(REPAIR)/5_4_repair5_routed.spef,$(REPAIR)/5_1_grt.sdc,SS)
-	TMPDIR=/tmp $(REPAIR_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_repair5 \
-	  REPAIR_INPUT=5_2_route_round4.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair5_routed.spef REPAIR_VT_MARGIN=5 \
-	  REPAIR_VT_SWAPS=$(CURDIR)/$(REPAIR)/5_4_repair5_swaps.txt
-	set -o pipefail; VT_INPUT=$(REPAIR)/5_2_route_round4.odb VT_SWAPS=$(REPAIR)/5_4_repair5_swaps.txt VT_OUTPUT=$(REPAIR)/5_2_route.odb \
-	  openroad -exit -no_init flow/skua_apm/repair_vt_apply.tcl | tee $(REPAIR_LOGS)/repair/5_4_repair5_apply.log
+# a threshold voltage round at SS (flow/skua_apm/repair_vt.tcl) on its input's extraction and the
+# constraints on its tree, with no route: $(1) the round, $(2) its input, $(3) its output
+define repair_vt_round
+	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair$(1)_extract \
+	  EXTRACT_ODB=$(2) EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_routed.spef
+	$(call round_sdc,$(REPAIR)/$(2),$(REPAIR)/5_4_repair$(1)_routed.spef,$(REPAIR)/5_1_grt.sdc,SS)
+	TMPDIR=/tmp $(REPAIR_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_vt.tcl RUN_LOG_NAME_STEM=5_4_repair$(1) \
+	  REPAIR_INPUT=$(2) REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_routed.spef REPAIR_VT_MARGIN=5 \
+	  REPAIR_VT_SWAPS=$(CURDIR)/$(REPAIR)/5_4_repair$(1)_swaps.txt
+	set -o pipefail; VT_INPUT=$(REPAIR)/$(2) VT_SWAPS=$(REPAIR)/5_4_repair$(1)_swaps.txt VT_OUTPUT=$(REPAIR)/$(3) \
+	  openroad -exit -no_init flow/skua_apm/repair_vt_apply.tcl | tee $(REPAIR_LOGS)/repair/5_4_repair$(1)_apply.log
+endef
+
+# the seventh round swaps threshold voltages again, on the sixth round's extraction
+$(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round6.odb
+	$(call repair_vt_round,7,5_2_route_round6.odb,5_2_route.odb)
+
+# the sixth round (flow/skua_apm/repair_last.tcl) at SS, on the fifth round's extraction and the
+# constraints on its tree: a buffer halfway to the loads over the slew limit on each net, setup
+# repair without buffers, and a route of the changed nets
+$(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
+	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair6_extract \
+	  EXTRACT_ODB=5_2_route_round5.odb EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef
+	$(call round_sdc,$(REPAIR)/5_2_route_round5.odb,$(REPAIR)/5_4_repair6_routed.spef,$(REPAIR)/5_1_grt.sdc,SS)
+	TMPDIR=/tmp $(REPAIR_ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_last.tcl \
+	  RUN_LOG_NAME_STEM=5_4_repair6 REPAIR_INPUT=5_2_route_round5.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef \
+	  REPAIR_LAST_BUFFER=BUFx6f_ASAP7_75t_SL REPAIR_LAST_SETUP_MARGIN=5 REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round6.odb
+
+# the fifth round swaps threshold voltages alone, on the fourth round's extraction
+$(REPAIR)/5_2_route_round5.odb: $(REPAIR)/5_2_route_round4.odb
+	$(call repair_vt_round,5,5_2_route_round4.odb,5_2_route_round5.odb)
 
 # the rounds of one corner
 

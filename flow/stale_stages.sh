@@ -24,8 +24,9 @@ declare -A inputs=(
   [finish]="$block/final.tcl"
   [repair]="$block/repair.mk $block/repair_extract.tcl $block/repair_route.tcl $block/post_route.tcl $block/footprint.tcl flow/clock_slew.tcl flow/clock_early.tcl"
   [repair_vt]="$block/repair_vt.tcl $block/repair_vt_apply.tcl flow/write_constraints.tcl"
+  [repair_last]="$block/repair_last.tcl"
 )
-stages="synth floorplan place cts route droute finish repair repair_vt"
+stages="synth floorplan place cts route droute finish repair repair_vt repair_last"
 
 # the configuration feeds every stage; the detailed route's own settings (route.mk) feed it alone
 common=$(sha1sum $block/config.mk | cut -d' ' -f1)
@@ -50,8 +51,15 @@ for stage in $stages; do
       # the post-route repair is a flow variant of its own
       rm -rf build/flow/results/asap7/skua_apm/repair
     elif [ "$stage" = repair_vt ]; then
-      # its last round, on the rounds before it, and the final steps after it
-      rm -f build/flow/results/asap7/skua_apm/repair/5_2_route.odb build/flow/results/asap7/skua_apm/repair/5_3_fillcell.odb \
+      # the threshold voltage rounds (the fifth and the seventh), the round between them, and the
+      # final steps after them
+      rm -f build/flow/results/asap7/skua_apm/repair/5_2_route_round5.odb build/flow/results/asap7/skua_apm/repair/5_2_route_round6.odb \
+        build/flow/results/asap7/skua_apm/repair/5_2_route.odb build/flow/results/asap7/skua_apm/repair/5_3_fillcell.odb \
+        build/flow/results/asap7/skua_apm/repair/5_route.* build/flow/results/asap7/skua_apm/repair/6_*
+    elif [ "$stage" = repair_last ]; then
+      # the sixth round, the seventh on it, and the final steps
+      rm -f build/flow/results/asap7/skua_apm/repair/5_2_route_round6.odb \
+        build/flow/results/asap7/skua_apm/repair/5_2_route.odb build/flow/results/asap7/skua_apm/repair/5_3_fillcell.odb \
         build/flow/results/asap7/skua_apm/repair/5_route.* build/flow/results/asap7/skua_apm/repair/6_*
     else
       "$@" "clean_$stage" > /dev/null

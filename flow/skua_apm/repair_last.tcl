@@ -1,0 +1,191 @@
+# last post-route round, on the threshold voltage round's database: mends what the extraction still
+# reads over the slew limit or under zero setup slack, with as few changed nets as it can, and routes
+# only those nets again.
+# reads REPAIR_INPUT (a routed database in the results folder) with its extraction (REPAIR_SPEF) and
+# the constraints written on its tree at SS (5_1_grt.sdc), and writes REPAIR_ODB.
+# - slew: the loads over the limit on one net get one buffer (REPAIR_LAST_BUFFER), placed halfway
+#   between the net's driver and those loads' centre, which halves both the wire that the driver
+#   sees and the wire to the loads. in R22 two nets that round 3's slew repair had buffered read
+#   384 ps and 373 ps at 12 pins once routed, at every corner alike (their wires, 54 fF and 42 fF
+#   of up to 100 um each, set the slew, not their drivers), where the repair's placement estimate
+#   had read them under 320 ps.
+# - setup: the resizer's setup repair with REPAIR_LAST_SETUP_MARGIN ps, by threshold voltage,
+#   size and pin swaps, with no buffer added or removed, so that no new net is judged from its
+#   placement. in R22 the ports' test_mode tree missed setup at five clock gates' SE pins by up to
+#   23.8 ps at sign-off, behind one BUFx3 of 10 loads and 40 fF.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/post_route.tcl
+source $::env(BLOCK_DIR)/footprint.tcl
+load_design $::env(REPAIR_INPUT) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(BLOCK_DIR)/final.tcl
+
+set block [ord::get_db_block]
+puts "repair_last: on $::env(REPAIR_INPUT)"
+
+# each net's pins and each cell's master and place, before the edits
+array set old_pins {}
+foreach net [$block getNets] {
+  set old_pins([$net getName]) [net_pins $net]
+}
+array set old_cell {}
+foreach inst [$block getInsts] {
+  set old_cell([$inst getName]) [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+
+# the stored routes are loaded, as in the repair rounds; a changed net is estimated from its
+# placement, every other net keeps its extracted parasitics
+global_route -start_incremental
+if {![grt::have_routes]} {
+  utl::error FLW 940 "repair_last: the database holds no global routes"
+}
+estimate_parasitics -placement
+read_corner_parasitics $::env(REPAIR_SPEF)
+report_post_route repair_last "routed, before the round"
+
+# load pins over their slew limit, by net, as the timer's own report lists them
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+array set over {}
+foreach line [split $report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::error FLW 941 "repair_last: no pin $name, as the slew report names it"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::error FLW 942 "repair_last: clock pin $name over its slew limit; this round buffers no clock net"
+  }
+  if {![info exists over([$net getName])] || $name ni $over([$net getName])} {
+    lappend over([$net getName]) $name
+  }
+}
+puts "repair_last: [array size over] nets with loads over their slew limit"
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set buffered 0
+foreach net_name [lsort [array names over]] {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 943 "repair_last: net $net_name has no driving cell pin"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach name $over($net_name) {
+    lassign [pin_centre [sta::sta_to_db_pin [get_pins $name]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $over($net_name)]
+  lassign [pin_centre $driver] driver_x driver_y
+  set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / $count) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / $count) / 2}]]
+  set name repair_last_slew_$buffered
+  insert_buffer -buffer_cell $::env(REPAIR_LAST_BUFFER) -load_pins [get_pins $over($net_name)] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  puts [format "repair_last: %s at (%.2f, %.2f) um drives %d loads of %s (driver %s)" $name $x $y $count \
+    $net_name [[$driver getInst] getName]]
+  incr buffered
+}
+
+# setup, with no buffer added or removed
+repair_timing -setup -setup_margin $::env(REPAIR_LAST_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -verbose
+
+# legalize only new, resized and moved cells: the others are locked meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_cell($name)] || [lindex $old_cell($name) 0] ne [$inst getMaster]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of nets whose pins changed, or whose cells are new, moved or have other pin shapes, are
+# routed again; a threshold voltage swap keeps its cell's wires
+array set changed_cell {}
+set moved 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_cell($name)]} {
+    set changed_cell($name) 1
+    continue
+  }
+  lassign $old_cell($name) master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    set changed_cell($name) 1
+    incr moved
+  } elseif {$master ne [$inst getMaster]} {
+    if {[master_footprint $master] ne [master_footprint [$inst getMaster]]} {
+      set changed_cell($name) 1
+    } else {
+      incr swapped
+    }
+  }
+}
+puts "repair_last: [array size changed_cell] cells new, moved or with other pin shapes ($moved moved),\
+  $swapped in another threshold voltage only"
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set changed [info exists changed_cell([[$iterm getInst] getName])]
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "repair_last: $touched nets to route again"
+if {$touched > $::env(REPAIR_MAX_NETS)} {
+  utl::error FLW 944 "repair_last: $touched nets to route again, more than $::env(REPAIR_MAX_NETS)"
+}
+if {$touched > 0} {
+  puts "repair_last: detailed route [route_changed_nets repair_last] s"
+} else {
+  global_route -end_incremental -allow_congestion
+  puts "repair_last: no net to route again, no detailed route"
+}
+if {![design_is_routed]} {
+  utl::error FLW 945 "repair_last: the design has unrouted nets"
+}
+
+write_db $::env(REPAIR_ODB)
+
+# estimated figures of the changed nets; the threshold voltage round after this one extracts again
+report_post_route repair_last "after the round and its route, changed nets estimated"
