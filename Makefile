@@ -273,14 +273,17 @@ $(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round6.odb
 	$(call repair_vt_round,7,5_2_route_round6.odb,5_2_route.odb)
 
 # the sixth round (flow/skua_apm/repair_last.tcl) at SS, on the fifth round's extraction and the
-# constraints on its tree: a buffer halfway to the loads over the slew limit on each net, setup
-# repair without buffers, and a route of the changed nets
+# constraints on its tree: the test_mode port's tree rebuilt in two levels from its buffer, a
+# buffer halfway to the loads over the slew limit on each net, setup repair without buffers, and a
+# route of the changed nets
 $(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair6_extract \
 	  EXTRACT_ODB=5_2_route_round5.odb EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef
 	$(call round_sdc,$(REPAIR)/5_2_route_round5.odb,$(REPAIR)/5_4_repair6_routed.spef,$(REPAIR)/5_1_grt.sdc,SS)
 	TMPDIR=/tmp $(REPAIR_ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_last.tcl \
 	  RUN_LOG_NAME_STEM=5_4_repair6 REPAIR_INPUT=5_2_route_round5.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef \
+	  REPAIR_LAST_TREES=test_mode REPAIR_LAST_LEAF=30 REPAIR_LAST_LEAF_BUFFER=BUFx12f_ASAP7_75t_SL \
+	  REPAIR_LAST_REGION_BUFFER=BUFx16f_ASAP7_75t_SL REPAIR_LAST_HOLD_BUFFER=BUFx2_ASAP7_75t_R REPAIR_LAST_HOLD_MARGIN=20 \
 	  REPAIR_LAST_BUFFER=BUFx6f_ASAP7_75t_SL REPAIR_LAST_SETUP_MARGIN=5 REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round6.odb
 
 # the fifth round swaps threshold voltages alone, on the fourth round's extraction

@@ -3,6 +3,7 @@
 # only those nets again.
 # reads REPAIR_INPUT (a routed database in the results folder) with its extraction (REPAIR_SPEF) and
 # the constraints written on its tree at SS (5_1_grt.sdc), and writes REPAIR_ODB.
+# - static test ports' trees (REPAIR_LAST_TREES): rebuilt in two levels from the port's buffer.
 # - slew: the loads over the limit on one net get one buffer (REPAIR_LAST_BUFFER), placed halfway
 #   between the net's driver and those loads' centre, which halves both the wire that the driver
 #   sees and the wire to the loads. in R22 two nets that round 3's slew repair had buffered read
@@ -44,6 +45,180 @@ estimate_parasitics -placement
 read_corner_parasitics $::env(REPAIR_SPEF)
 report_post_route repair_last "routed, before the round"
 
+# distribution trees of static test ports (REPAIR_LAST_TREES), rebuilt from the port's own buffer:
+# the repair rounds grow such a net into chains that wander over the block, and in R22 the test_mode
+# tree reached the clock gates beside its own port, on the west edge, through ten buffers by way of
+# the block's middle (410 ps from the port), where the gates' clock comes 140 ps before the mean
+# register arrival that the port budget counts from: -32.6 ps at sign-off on 31 endpoints. the
+# sinks are grouped by squares of REPAIR_LAST_LEAF um, each group with one buffer at its centre;
+# those buffers by the core's quadrants, each with one buffer at their centre, which the port's
+# buffer drives. every buffer of the old tree goes.
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc rebuild_tree {port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 946 "repair_last: no port $port"
+  }
+  set port_loads [[$bterm getNet] getITerms]
+  if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 947 "repair_last: port $port does not meet one buffer alone"
+  }
+  set root [[output_iterm [[lindex $port_loads 0] getInst]] getNet]
+
+  # the tree's buffers and its sinks, every cell pin it reaches that is not a buffer's
+  set buffers {}
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[output_iterm $inst] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set net [[output_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+
+  # leaf groups by squares, and their buffers by the core's quadrants
+  set leaf [ord::microns_to_dbu $::env(REPAIR_LAST_LEAF)]
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  array set group {}
+  foreach iterm $sinks {
+    lassign [pin_centre $iterm] x y
+    lappend group([expr {$x / $leaf}],[expr {$y / $leaf}]) $iterm
+  }
+  set leaf_master [$db findMaster $::env(REPAIR_LAST_LEAF_BUFFER)]
+  set region_master [$db findMaster $::env(REPAIR_LAST_REGION_BUFFER)]
+  array set region {}
+  set index 0
+  foreach key [lsort [array names group]] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group($key) {
+      lassign [pin_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group($key)]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set name ${port}_leaf_$index
+    set inst [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [output_iterm $inst] connect $net
+    foreach iterm $group($key) {
+      $iterm connect $net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend region([expr {$x >= $middle_x}],[expr {$y >= $middle_y}]) [list $inst $x $y]
+    incr index
+  }
+  set region_index 0
+  foreach key [lsort [array names region]] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $region($key) {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set count [llength $region($key)]
+    set name ${port}_region_$region_index
+    set inst [odb::dbInst_create $block $region_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [output_iterm $inst] connect $net
+    [$inst findITerm A] connect $root
+    foreach entry $region($key) {
+      [[lindex $entry 0] findITerm A] connect $net
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    incr region_index
+  }
+  puts "repair_last: $port: [llength $sinks] sinks, [llength $buffers] buffers of the old tree removed,\
+    $index leaf and $region_index region buffers"
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach port $::env(REPAIR_LAST_TREES) {
+  rebuild_tree $port
+}
+global_connect
+report_post_route repair_last "trees rebuilt, their nets estimated"
+
+# hold through a rebuilt tree: a sink whose clock comes late (a clock gate behind the tree's delay
+# buffers) gets buffers of REPAIR_LAST_HOLD_BUFFER in front of it, one at a time, up to four, until
+# its hold slack at SS reaches REPAIR_LAST_HOLD_MARGIN ps, which stands for the fast corner that
+# this session does not load. the new tree of R22 gave four such gates -15.6 to -5.9 ps at SS,
+# where the old tree's wandering chains had hidden their lateness.
+set hold_buffers 0
+foreach port $::env(REPAIR_LAST_TREES) {
+  # the endpoints by name, since each edit leaves the timer's path objects behind
+  set names [lmap path_end [find_timing_paths -path_delay min -from [get_ports $port] -group_path_count 10000 \
+                              -endpoint_path_count 1 -slack_max $::env(REPAIR_LAST_HOLD_MARGIN)] {
+    get_full_name [get_property $path_end endpoint]
+  }]
+  foreach name $names {
+    set pin [get_pins $name]
+    for {set count 0} {$count < 4} {incr count} {
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      if {$slack >= $::env(REPAIR_LAST_HOLD_MARGIN)} {
+        break
+      }
+      # by the database, as the tree was built: insert_buffer stops here with EST-0104
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(REPAIR_LAST_HOLD_BUFFER)] \
+        ${port}_hold_$hold_buffers]
+      set buffer_net [odb::dbNet_create [ord::get_db_block] ${port}_hold_${hold_buffers}_net]
+      [$buffer findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect $buffer_net
+      [output_iterm $buffer] connect $buffer_net
+      $buffer setLocation {*}[pin_centre $iterm]
+      $buffer setPlacementStatus PLACED
+      incr hold_buffers
+    }
+    set path_end [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    puts [format "repair_last: %s: %d hold buffers, hold %.1f ps, setup %.1f ps" $name $count \
+      [get_property $path_end slack] [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]]
+  }
+}
+puts "repair_last: $hold_buffers hold buffers on the rebuilt trees"
+global_connect
+
 # load pins over their slew limit, by net, as the timer's own report lists them
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -70,11 +245,6 @@ foreach line [split $report "\n"] {
   }
 }
 puts "repair_last: [array size over] nets with loads over their slew limit"
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set buffered 0
 foreach net_name [lsort [array names over]] {
