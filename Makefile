@@ -210,11 +210,11 @@ finish: route
 # round that resizes or buffers judges those nets from placement, and their routes come out slower
 # (R18's third round: +11.0 ps estimated, -0.21 ps once routed; a fifth round of the same kind with
 # 20 ps of margin read +20.1 ps and gave -21.0 ps). a sixth round mends, on the fifth's extraction,
-# what is still over the slew limit or under zero setup slack, with a buffer halfway to each net's
-# loads over the limit and setup repair without buffers (flow/skua_apm/repair_last.tcl; R22's fifth
-# round left 12 pins at up to 384 ps of slew on two nets that the third round had buffered, and
-# -23.8 ps at sign-off on the test_mode tree), and a seventh swaps threshold voltages again on the
-# sixth's extraction. the flow's fill, final report and GDS then run on the seventh.
+# the test_mode port's tree in two levels from the port's buffer, and what is still over the slew
+# limit, with a buffer halfway to each net's loads over the limit (flow/skua_apm/repair_last.tcl;
+# R22's fifth round left 12 pins at up to 384 ps of slew on two nets that the third round had
+# buffered, and -23.8 ps at sign-off on the test_mode tree), and a seventh swaps threshold voltages
+# again on the sixth's extraction. the flow's fill, final report and GDS then run on the seventh.
 REPAIR := build/flow/results/asap7/skua_apm/repair
 REPAIR_ORFS = $(ORFS) FLOW_VARIANT=repair
 REPAIR_LOGS := build/flow/logs/asap7/skua_apm
@@ -274,8 +274,7 @@ $(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round6.odb
 
 # the sixth round (flow/skua_apm/repair_last.tcl) at SS, on the fifth round's extraction and the
 # constraints on its tree: the test_mode port's tree rebuilt in two levels from its buffer, a
-# buffer halfway to the loads over the slew limit on each net, setup repair without buffers, and a
-# route of the changed nets
+# buffer halfway to the loads over the slew limit on each net, and a route of the changed nets
 $(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair6_extract \
 	  EXTRACT_ODB=5_2_route_round5.odb EXTRACT_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef
@@ -284,7 +283,7 @@ $(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
 	  RUN_LOG_NAME_STEM=5_4_repair6 REPAIR_INPUT=5_2_route_round5.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef \
 	  REPAIR_LAST_TREES=test_mode REPAIR_LAST_LEAF=30 REPAIR_LAST_LEAF_BUFFER=BUFx12f_ASAP7_75t_SL \
 	  REPAIR_LAST_REGION_BUFFER=BUFx16f_ASAP7_75t_SL REPAIR_LAST_HOLD_BUFFER=BUFx2_ASAP7_75t_R REPAIR_LAST_HOLD_MARGIN=20 \
-	  REPAIR_LAST_BUFFER=BUFx6f_ASAP7_75t_SL REPAIR_LAST_SETUP_MARGIN=5 REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round6.odb
+	  REPAIR_LAST_BUFFER=BUFx6f_ASAP7_75t_SL REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round6.odb
 
 # the fifth round swaps threshold voltages alone, on the fourth round's extraction
 $(REPAIR)/5_2_route_round5.odb: $(REPAIR)/5_2_route_round4.odb

@@ -1,6 +1,6 @@
-# last post-route round, on the threshold voltage round's database: mends what the extraction still
-# reads over the slew limit or under zero setup slack, with as few changed nets as it can, and routes
-# only those nets again.
+# sixth post-route round, on the fifth (threshold voltage) round's database: rebuilds the trees of
+# static test ports, mends what the extraction still reads over the slew limit, and routes only the
+# changed nets again.
 # reads REPAIR_INPUT (a routed database in the results folder) with its extraction (REPAIR_SPEF) and
 # the constraints written on its tree at SS (5_1_grt.sdc), and writes REPAIR_ODB.
 # - static test ports' trees (REPAIR_LAST_TREES): rebuilt in two levels from the port's buffer.
@@ -10,10 +10,10 @@
 #   384 ps and 373 ps at 12 pins once routed, at every corner alike (their wires, 54 fF and 42 fF
 #   of up to 100 um each, set the slew, not their drivers), where the repair's placement estimate
 #   had read them under 320 ps.
-# - setup: the resizer's setup repair with REPAIR_LAST_SETUP_MARGIN ps, by threshold voltage,
-#   size and pin swaps, with no buffer added or removed, so that no new net is judged from its
-#   placement. in R22 the ports' test_mode tree missed setup at five clock gates' SE pins by up to
-#   23.8 ps at sign-off, behind one BUFx3 of 10 loads and 40 fF.
+# every edit is made by the database, since the resizer stops with EST-0104 (inconsistent parasitics
+# state) once the trees are rebuilt so; setup is left to the threshold voltage round after this one.
+# in R22 this round's first form also repaired setup by size, on the test_mode tree, which read -23.8
+# ps at sign-off before and -32.6 ps after, once the resized cells' nets were routed.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/post_route.tcl
@@ -60,6 +60,25 @@ proc output_iterm {inst} {
     }
   }
   return "NULL"
+}
+
+# a buffer of master_name called name at (x, y) in dbu, fed by the net of the load pins (iterms,
+# all on one net), which it then drives on a net of its own. made by the database: once the trees
+# are rebuilt so, insert_buffer stops with EST-0104
+proc buffer_loads {iterms master_name name x y} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set buffer_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [output_iterm $buffer] connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 proc rebuild_tree {port} {
@@ -197,18 +216,8 @@ foreach port $::env(REPAIR_LAST_TREES) {
       if {$slack >= $::env(REPAIR_LAST_HOLD_MARGIN)} {
         break
       }
-      # by the database, as the tree was built: insert_buffer stops here with EST-0104
       set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(REPAIR_LAST_HOLD_BUFFER)] \
-        ${port}_hold_$hold_buffers]
-      set buffer_net [odb::dbNet_create [ord::get_db_block] ${port}_hold_${hold_buffers}_net]
-      [$buffer findITerm A] connect $net
-      $iterm disconnect
-      $iterm connect $buffer_net
-      [output_iterm $buffer] connect $buffer_net
-      $buffer setLocation {*}[pin_centre $iterm]
-      $buffer setPlacementStatus PLACED
+      buffer_loads [list $iterm] $::env(REPAIR_LAST_HOLD_BUFFER) ${port}_hold_$hold_buffers {*}[pin_centre $iterm]
       incr hold_buffers
     }
     set path_end [lindex [find_timing_paths -path_delay min -to $pin] 0]
@@ -262,19 +271,17 @@ foreach net_name [lsort [array names over]] {
   }
   set count [llength $over($net_name)]
   lassign [pin_centre $driver] driver_x driver_y
-  set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / $count) / 2}]]
-  set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / $count) / 2}]]
+  set x [expr {($driver_x + $sum_x / $count) / 2}]
+  set y [expr {($driver_y + $sum_y / $count) / 2}]
   set name repair_last_slew_$buffered
-  insert_buffer -buffer_cell $::env(REPAIR_LAST_BUFFER) -load_pins [get_pins $over($net_name)] \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  puts [format "repair_last: %s at (%.2f, %.2f) um drives %d loads of %s (driver %s)" $name $x $y $count \
-    $net_name [[$driver getInst] getName]]
+  buffer_loads [lmap pin_name $over($net_name) {sta::sta_to_db_pin [get_pins $pin_name]}] \
+    $::env(REPAIR_LAST_BUFFER) $name $x $y
+  puts [format "repair_last: %s at (%.2f, %.2f) um drives %d loads of %s (driver %s)" $name \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count $net_name [[$driver getInst] getName]]
   incr buffered
 }
 
-# setup, with no buffer added or removed
-repair_timing -setup -setup_margin $::env(REPAIR_LAST_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -verbose
+global_connect
 
 # legalize only new, resized and moved cells: the others are locked meanwhile
 set locked {}
