@@ -210,7 +210,7 @@ finish: route
 # round that resizes or buffers judges those nets from placement, and their routes come out slower
 # (R18's third round: +11.0 ps estimated, -0.21 ps once routed; a fifth round of the same kind with
 # 20 ps of margin read +20.1 ps and gave -21.0 ps). a sixth round mends, on the fifth's extraction,
-# the test_mode port's tree in two levels from the port's buffer, and what is still over the slew
+# the test_mode port's tree as a spine of repeaters from the port's buffer, and what is still over the slew
 # limit, with a buffer halfway to each net's loads over the limit (flow/skua_apm/repair_last.tcl;
 # R22's fifth round left 12 pins at up to 384 ps of slew on two nets that the third round had
 # buffered, and -23.8 ps at sign-off on the test_mode tree), and a seventh swaps threshold voltages
@@ -273,7 +273,7 @@ $(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round6.odb
 	$(call repair_vt_round,7,5_2_route_round6.odb,5_2_route.odb)
 
 # the sixth round (flow/skua_apm/repair_last.tcl) at SS, on the fifth round's extraction and the
-# constraints on its tree: the test_mode port's tree rebuilt in two levels from its buffer, a
+# constraints on its tree: the test_mode port's tree rebuilt as a spine of repeaters from its buffer, a
 # buffer halfway to the loads over the slew limit on each net, and a route of the changed nets
 $(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair6_extract \
@@ -282,7 +282,7 @@ $(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_last.tcl \
 	  RUN_LOG_NAME_STEM=5_4_repair6 REPAIR_INPUT=5_2_route_round5.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef \
 	  REPAIR_LAST_TREES=test_mode REPAIR_LAST_LEAF=30 REPAIR_LAST_LEAF_BUFFER=BUFx12f_ASAP7_75t_SL \
-	  REPAIR_LAST_REGION_BUFFER=BUFx16f_ASAP7_75t_SL REPAIR_LAST_HOLD_BUFFER=BUFx2_ASAP7_75t_R REPAIR_LAST_HOLD_MARGIN=20 \
+	  REPAIR_LAST_STRIP=50 REPAIR_LAST_SPINE_BUFFER=BUFx16f_ASAP7_75t_SL REPAIR_LAST_HOLD_BUFFER=BUFx2_ASAP7_75t_R REPAIR_LAST_HOLD_MARGIN=20 \
 	  REPAIR_LAST_BUFFER=BUFx6f_ASAP7_75t_SL REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round6.odb
 
 # the fifth round swaps threshold voltages alone, on the fourth round's extraction

@@ -3,7 +3,8 @@
 # changed nets again.
 # reads REPAIR_INPUT (a routed database in the results folder) with its extraction (REPAIR_SPEF) and
 # the constraints written on its tree at SS (5_1_grt.sdc), and writes REPAIR_ODB.
-# - static test ports' trees (REPAIR_LAST_TREES): rebuilt in two levels from the port's buffer.
+# - static test ports' trees (REPAIR_LAST_TREES): rebuilt from the port's buffer as a spine of
+#   repeaters along its row, branches and leaves.
 # - slew: the loads over the limit on one net get one buffer (REPAIR_LAST_BUFFER), placed halfway
 #   between the net's driver and those loads' centre, which halves both the wire that the driver
 #   sees and the wire to the loads. in R22 two nets that round 3's slew repair had buffered read
@@ -51,8 +52,8 @@ report_post_route repair_last "routed, before the round"
 # the block's middle (410 ps from the port), where the gates' clock comes 140 ps before the mean
 # register arrival that the port budget counts from: -32.6 ps at sign-off on 31 endpoints. the
 # sinks are grouped by squares of REPAIR_LAST_LEAF um, each group with one buffer at its centre;
-# those buffers by the core's quadrants, each with one buffer at their centre, which the port's
-# buffer drives. every buffer of the old tree goes.
+# those buffers hang on branch buffers fed from a spine of buffers along the port buffer's row
+# (below). every buffer of the old tree goes.
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -124,19 +125,19 @@ proc rebuild_tree {port} {
     odb::dbNet_destroy $net
   }
 
-  # leaf groups by squares, and their buffers by the core's quadrants
+  # leaf groups by squares of REPAIR_LAST_LEAF um, each with a buffer at its sinks' centre
   set leaf [ord::microns_to_dbu $::env(REPAIR_LAST_LEAF)]
-  set core [$block getCoreArea]
-  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
   array set group {}
   foreach iterm $sinks {
     lassign [pin_centre $iterm] x y
     lappend group([expr {$x / $leaf}],[expr {$y / $leaf}]) $iterm
   }
   set leaf_master [$db findMaster $::env(REPAIR_LAST_LEAF_BUFFER)]
-  set region_master [$db findMaster $::env(REPAIR_LAST_REGION_BUFFER)]
-  array set region {}
+  set spine_master [$db findMaster $::env(REPAIR_LAST_SPINE_BUFFER)]
+  set strip [ord::microns_to_dbu $::env(REPAIR_LAST_STRIP)]
+  set core [$block getCoreArea]
+  lassign [pin_centre [lindex $port_loads 0]] port_x port_y
+  array set branch {}
   set index 0
   foreach key [lsort [array names group]] {
     set sum_x 0
@@ -158,32 +159,65 @@ proc rebuild_tree {port} {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    lappend region([expr {$x >= $middle_x}],[expr {$y >= $middle_y}]) [list $inst $x $y]
+    lappend branch([expr {($x - [$core xMin]) / $strip}],[expr {$y >= $port_y}]) [list $inst $x $y]
     incr index
   }
-  set region_index 0
-  foreach key [lsort [array names region]] {
+
+  # the spine: a buffer on the port buffer's row at the middle of each strip of REPAIR_LAST_STRIP um
+  # between the port's strip and the farthest leaf, each fed by its neighbour towards the port, the
+  # first by the port's buffer. the leaves of a strip north of the row and those south of it each
+  # hang on a branch buffer at their centre, which the strip's spine buffer drives. R22's first
+  # rebuild drove four quadrant buffers straight from the port's buffer: routed, that net of 71 fF
+  # across the block reached 588 ps of slew and 195 ps of delay to the east quadrants, where its
+  # placement estimate had read the whole tree at +249 ps of setup slack.
+  set port_strip [expr {($port_x - [$core xMin]) / $strip}]
+  set strips [lmap key [array names branch] {lindex [split $key ,] 0}]
+  set first [::tcl::mathfunc::min $port_strip {*}$strips]
+  set last [::tcl::mathfunc::max $port_strip {*}$strips]
+  array set spine {}
+  for {set column $first} {$column <= $last} {incr column} {
+    set name ${port}_spine_$column
+    set inst [odb::dbInst_create $block $spine_master $name]
+    set spine($column) [odb::dbNet_create $block ${name}_net]
+    [output_iterm $inst] connect $spine($column)
+    $inst setLocation [expr {[$core xMin] + $column * $strip + $strip / 2}] $port_y
+    $inst setPlacementStatus PLACED
+    set spine_inst($column) $inst
+  }
+  for {set column $first} {$column <= $last} {incr column} {
+    if {$column == $port_strip} {
+      set feed $root
+    } elseif {$column > $port_strip} {
+      set feed $spine([expr {$column - 1}])
+    } else {
+      set feed $spine([expr {$column + 1}])
+    }
+    [$spine_inst($column) findITerm A] connect $feed
+  }
+  set branches 0
+  foreach key [lsort [array names branch]] {
+    set column [lindex [split $key ,] 0]
     set sum_x 0
     set sum_y 0
-    foreach entry $region($key) {
+    foreach entry $branch($key) {
       incr sum_x [lindex $entry 1]
       incr sum_y [lindex $entry 2]
     }
-    set count [llength $region($key)]
-    set name ${port}_region_$region_index
-    set inst [odb::dbInst_create $block $region_master $name]
+    set count [llength $branch($key)]
+    set name ${port}_branch_$branches
+    set inst [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block ${name}_net]
     [output_iterm $inst] connect $net
-    [$inst findITerm A] connect $root
-    foreach entry $region($key) {
+    [$inst findITerm A] connect $spine($column)
+    foreach entry $branch($key) {
       [[lindex $entry 0] findITerm A] connect $net
     }
     $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $inst setPlacementStatus PLACED
-    incr region_index
+    incr branches
   }
   puts "repair_last: $port: [llength $sinks] sinks, [llength $buffers] buffers of the old tree removed,\
-    $index leaf and $region_index region buffers"
+    $index leaf, $branches branch and [expr {$last - $first + 1}] spine buffers"
 }
 
 proc pin_centre {iterm} {
