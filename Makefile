@@ -273,7 +273,8 @@ $(REPAIR)/5_2_route.odb: $(REPAIR)/5_2_route_round6.odb
 	$(call repair_vt_round,7,5_2_route_round6.odb,5_2_route.odb)
 
 # the sixth round (flow/skua_apm/repair_last.tcl) at SS, on the fifth round's extraction and the
-# constraints on its tree: the test_mode port's tree rebuilt as a spine of repeaters from its buffer, a
+# constraints on its tree: the test_mode port's tree rebuilt as spines of repeaters from its buffer
+# along the free bands south and north of the macro row (y 12.4 and 111.7 um), a
 # buffer halfway to the loads over the slew limit on each net, and a route of the changed nets
 $(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_extract.tcl RUN_LOG_NAME_STEM=5_4_repair6_extract \
@@ -282,7 +283,8 @@ $(REPAIR)/5_2_route_round6.odb: $(REPAIR)/5_2_route_round5.odb
 	TMPDIR=/tmp $(REPAIR_ORFS) NUM_CORES=$(ROUTE_CORES) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/skua_apm/repair_last.tcl \
 	  RUN_LOG_NAME_STEM=5_4_repair6 REPAIR_INPUT=5_2_route_round5.odb REPAIR_SPEF=$(CURDIR)/$(REPAIR)/5_4_repair6_routed.spef \
 	  REPAIR_LAST_TREES=test_mode REPAIR_LAST_LEAF=30 REPAIR_LAST_LEAF_BUFFER=BUFx12f_ASAP7_75t_SL \
-	  REPAIR_LAST_STRIP=50 REPAIR_LAST_SPINE_BUFFER=BUFx16f_ASAP7_75t_SL REPAIR_LAST_HOLD_BUFFER=BUFx2_ASAP7_75t_R REPAIR_LAST_HOLD_MARGIN=20 \
+	  REPAIR_LAST_STRIP=50 REPAIR_LAST_SPINE_BUFFER=BUFx16f_ASAP7_75t_SL \
+	  REPAIR_LAST_SPINE_ROWS="12.4 111.7" REPAIR_LAST_HOLD_BUFFER=BUFx2_ASAP7_75t_R REPAIR_LAST_HOLD_MARGIN=20 \
 	  REPAIR_LAST_BUFFER=BUFx6f_ASAP7_75t_SL REPAIR_ODB=$(CURDIR)/$(REPAIR)/5_2_route_round6.odb
 
 # the fifth round swaps threshold voltages alone, on the fourth round's extraction

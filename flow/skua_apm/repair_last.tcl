@@ -135,6 +135,7 @@ proc rebuild_tree {port} {
   set leaf_master [$db findMaster $::env(REPAIR_LAST_LEAF_BUFFER)]
   set spine_master [$db findMaster $::env(REPAIR_LAST_SPINE_BUFFER)]
   set strip [ord::microns_to_dbu $::env(REPAIR_LAST_STRIP)]
+  set rows [lmap row $::env(REPAIR_LAST_SPINE_ROWS) {ord::microns_to_dbu $row}]
   set core [$block getCoreArea]
   lassign [pin_centre [lindex $port_loads 0]] port_x port_y
   array set branch {}
@@ -159,65 +160,80 @@ proc rebuild_tree {port} {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    lappend branch([expr {($x - [$core xMin]) / $strip}],[expr {$y >= $port_y}]) [list $inst $x $y]
+    # the nearest spine row
+    set row 0
+    for {set candidate 1} {$candidate < [llength $rows]} {incr candidate} {
+      if {abs($y - [lindex $rows $candidate]) < abs($y - [lindex $rows $row])} {
+        set row $candidate
+      }
+    }
+    lappend branch([expr {($x - [$core xMin]) / $strip}],$row) [list $inst $x $y]
     incr index
   }
 
-  # the spine: a buffer on the port buffer's row at the middle of each strip of REPAIR_LAST_STRIP um
-  # between the port's strip and the farthest leaf, each fed by its neighbour towards the port, the
-  # first by the port's buffer. the leaves of a strip north of the row and those south of it each
-  # hang on a branch buffer at their centre, which the strip's spine buffer drives. R22's first
-  # rebuild drove four quadrant buffers straight from the port's buffer: routed, that net of 71 fF
-  # across the block reached 588 ps of slew and 195 ps of delay to the east quadrants, where its
-  # placement estimate had read the whole tree at +249 ps of setup slack.
+  # the spines: along each row of REPAIR_LAST_SPINE_ROWS um, a buffer at the middle of each strip of
+  # REPAIR_LAST_STRIP um from the port's strip to the row's farthest leaf, each fed by its neighbour
+  # towards the port, the first by the port's buffer. a strip's leaves nearest a row hang on a branch
+  # buffer on that row, below their centre, which the strip's spine buffer drives. the rows lie in
+  # the free bands south and north of the macro row, where a long net is neither legalized nor
+  # routed around a macro. R22's first rebuild drove four quadrant buffers straight from the port's
+  # buffer: routed, that net of 71 fF across the block reached 588 ps of slew (-94.4 ps of setup);
+  # the second ran one spine along the port's row, across the macro row, whose buffers the
+  # legalizer put into the channels between the memories and whose nets took 40 to 92 ps each
+  # (-123.1 ps), where the placement estimates had read +249 and +219.6 ps.
   set port_strip [expr {($port_x - [$core xMin]) / $strip}]
-  set strips [lmap key [array names branch] {lindex [split $key ,] 0}]
-  set first [::tcl::mathfunc::min $port_strip {*}$strips]
-  set last [::tcl::mathfunc::max $port_strip {*}$strips]
-  array set spine {}
-  for {set column $first} {$column <= $last} {incr column} {
-    set name ${port}_spine_$column
-    set inst [odb::dbInst_create $block $spine_master $name]
-    set spine($column) [odb::dbNet_create $block ${name}_net]
-    [output_iterm $inst] connect $spine($column)
-    $inst setLocation [expr {[$core xMin] + $column * $strip + $strip / 2}] $port_y
-    $inst setPlacementStatus PLACED
-    set spine_inst($column) $inst
-  }
-  for {set column $first} {$column <= $last} {incr column} {
-    if {$column == $port_strip} {
-      set feed $root
-    } elseif {$column > $port_strip} {
-      set feed $spine([expr {$column - 1}])
-    } else {
-      set feed $spine([expr {$column + 1}])
-    }
-    [$spine_inst($column) findITerm A] connect $feed
-  }
+  set spines 0
   set branches 0
-  foreach key [lsort [array names branch]] {
-    set column [lindex [split $key ,] 0]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $branch($key) {
-      incr sum_x [lindex $entry 1]
-      incr sum_y [lindex $entry 2]
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    set strips [lmap key [array names branch *,$row] {lindex [split $key ,] 0}]
+    if {[llength $strips] == 0} {
+      continue
     }
-    set count [llength $branch($key)]
-    set name ${port}_branch_$branches
-    set inst [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [output_iterm $inst] connect $net
-    [$inst findITerm A] connect $spine($column)
-    foreach entry $branch($key) {
-      [[lindex $entry 0] findITerm A] connect $net
+    set first [::tcl::mathfunc::min $port_strip {*}$strips]
+    set last [::tcl::mathfunc::max $port_strip {*}$strips]
+    array unset spine
+    array unset spine_inst
+    for {set column $first} {$column <= $last} {incr column} {
+      set name ${port}_spine_${row}_$column
+      set inst [odb::dbInst_create $block $spine_master $name]
+      set spine($column) [odb::dbNet_create $block ${name}_net]
+      [output_iterm $inst] connect $spine($column)
+      $inst setLocation [expr {[$core xMin] + $column * $strip + $strip / 2}] [lindex $rows $row]
+      $inst setPlacementStatus PLACED
+      set spine_inst($column) $inst
+      incr spines
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
-    incr branches
+    for {set column $first} {$column <= $last} {incr column} {
+      if {$column == $port_strip} {
+        set feed $root
+      } elseif {$column > $port_strip} {
+        set feed $spine([expr {$column - 1}])
+      } else {
+        set feed $spine([expr {$column + 1}])
+      }
+      [$spine_inst($column) findITerm A] connect $feed
+    }
+    foreach key [lsort [array names branch *,$row]] {
+      set column [lindex [split $key ,] 0]
+      set sum_x 0
+      foreach entry $branch($key) {
+        incr sum_x [lindex $entry 1]
+      }
+      set name ${port}_branch_$branches
+      set inst [odb::dbInst_create $block $leaf_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [output_iterm $inst] connect $net
+      [$inst findITerm A] connect $spine($column)
+      foreach entry $branch($key) {
+        [[lindex $entry 0] findITerm A] connect $net
+      }
+      $inst setLocation [expr {$sum_x / [llength $branch($key)]}] [lindex $rows $row]
+      $inst setPlacementStatus PLACED
+      incr branches
+    }
   }
   puts "repair_last: $port: [llength $sinks] sinks, [llength $buffers] buffers of the old tree removed,\
-    $index leaf, $branches branch and [expr {$last - $first + 1}] spine buffers"
+    $index leaf, $branches branch and $spines spine buffers"
 }
 
 proc pin_centre {iterm} {
