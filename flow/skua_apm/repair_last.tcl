@@ -11,6 +11,7 @@
 #   384 ps and 373 ps at 12 pins once routed, at every corner alike (their wires, 54 fF and 42 fF
 #   of up to 100 um each, set the slew, not their drivers), where the repair's placement estimate
 #   had read them under 320 ps.
+# - setup: the last net of a path under the margin, where it has many loads, is split in two.
 # every edit is made by the database, since the resizer stops with EST-0104 (inconsistent parasitics
 # state) once the trees are rebuilt so; setup is left to the threshold voltage round after this one.
 # in R22 this round's first form also repaired setup by size, on the test_mode tree, which read -23.8
@@ -312,24 +313,96 @@ foreach net_name [lsort [array names over]] {
   if {$driver eq "NULL"} {
     utl::error FLW 943 "repair_last: net $net_name has no driving cell pin"
   }
+  # the loads over the limit, and every load farther than REPAIR_LAST_SLEW_REACH um from the driver:
+  # in R22 the buffer for the one far load over the limit left another far load of the same net,
+  # 99 um from the driver in the other direction, at 396 ps once the net was routed again
+  lassign [pin_centre $driver] driver_x driver_y
+  set reach [ord::microns_to_dbu $::env(REPAIR_LAST_SLEW_REACH)]
+  set loads [lmap name $over($net_name) {sta::sta_to_db_pin [get_pins $name]}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || $iterm in $loads} {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend loads $iterm
+    }
+  }
   set sum_x 0
   set sum_y 0
-  foreach name $over($net_name) {
-    lassign [pin_centre [sta::sta_to_db_pin [get_pins $name]]] x y
+  foreach iterm $loads {
+    lassign [pin_centre $iterm] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set count [llength $over($net_name)]
-  lassign [pin_centre $driver] driver_x driver_y
+  set count [llength $loads]
   set x [expr {($driver_x + $sum_x / $count) / 2}]
   set y [expr {($driver_y + $sum_y / $count) / 2}]
   set name repair_last_slew_$buffered
-  buffer_loads [lmap pin_name $over($net_name) {sta::sta_to_db_pin [get_pins $pin_name]}] \
-    $::env(REPAIR_LAST_BUFFER) $name $x $y
+  buffer_loads $loads $::env(REPAIR_LAST_BUFFER) $name $x $y
   puts [format "repair_last: %s at (%.2f, %.2f) um drives %d loads of %s (driver %s)" $name \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count $net_name [[$driver getInst] getName]]
   incr buffered
 }
+
+# setup endpoints under REPAIR_LAST_SETUP_MARGIN ps whose last net has REPAIR_LAST_SPLIT_LOADS loads
+# or more: that net's loads are split in two halves along its longer side, each half behind a
+# buffer (REPAIR_LAST_BUFFER) at its centre. in R22 three scan_en paths missed setup by 1.9 ps at
+# sign-off, 71 ps of it in the wire of one BUFx6f net of 35 scan enable pins.
+set split 0
+set names [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                            -slack_max $::env(REPAIR_LAST_SETUP_MARGIN)] {
+  get_full_name [get_property $path_end endpoint]
+}]
+# the nets first, so that a net that a split makes is not split again
+array set split_net {}
+set to_split {}
+foreach name $names {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getName] ni [lmap entry $to_split {lindex $entry 0}] && [$net getSigType] ne "CLOCK"} {
+    lappend to_split [list [$net getName] $name]
+  }
+}
+foreach entry $to_split {
+  lassign $entry net_name name
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] < $::env(REPAIR_LAST_SPLIT_LOADS) || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set split_net([$net getName]) 1
+  set xs [lmap load $loads {lindex [pin_centre $load] 0}]
+  set ys [lmap load $loads {lindex [pin_centre $load] 1}]
+  set axis [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs] >= \
+                  [::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap load $loads {list $load [lindex [pin_centre $load] $axis]}]]
+  set half [expr {[llength $ordered] / 2}]
+  foreach part [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] {
+    set members [lmap entry $part {lindex $entry 0}]
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      lassign [pin_centre $load] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    buffer_loads $members $::env(REPAIR_LAST_BUFFER) repair_last_split_$split \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr split
+  }
+  puts "repair_last: [$net getName] ([llength $loads] loads, on the path to $name) split in two behind 2 buffers"
+}
+puts "repair_last: [array size split_net] nets split for setup"
 
 global_connect
 
