@@ -414,14 +414,14 @@ the pad. On this die the rule gives 20 VDD bumps and 15 VSS bumps.
 into the ``[power]`` sources of the sign-off configuration, and the ECO
 revision keeps the base revision's die and grid, so it uses the same points.
 
-The base revision's sign-off (run R19) measured 91.0 mW over the failover
-window of the workload, and the ECO revision's 91.1 mW (run E17). On R19's
-grid, with M8 and M9 at 21.6 um pitch, R19 measured a static drop of 2.34%
-(14.7 mV) on VDD and 1.98% (12.5 mV) on VSS, so VDD was 2.1 mV over the
-block's 12.6 mV, and with 6.3 mV in the feeding grid the drop at the cells
-would reach 21.0 mV, 3.3% of the supply. The grid at 10.8 um has no sign-off
-figure yet. The macro powers come from the abstract SRAM model, so these
-figures are estimates.
+The base revision's sign-off (run R22) measured 91.4 mW over the failover
+window of the workload, and a static drop of 1.633% on VDD (11.4 mV in
+sign-off's figure) and 1.459% on VSS (10.2 mV), both within the block's 2%.
+With the feeding grid's 1% the drop at the cells stays within the 3%. The
+ECO revision keeps the base revision's die and grid; no ECO layout of the
+current RTL has been measured (run E17, on the earlier RTL and a grid with
+M8 and M9 at 21.6 um pitch, measured 91.1 mW and 2.34% on VDD). The macro
+powers come from the abstract SRAM model, so these figures are estimates.
 
 
 What the neighbours must guarantee

@@ -900,8 +900,8 @@ The macros draw
 4 x 4 mW (AV) + 4 x 4 mW (TPL) + 1 x 4 mW (GID) + 4 x 1.5 mW (ST) = 42 mW.
 These powers come from the abstract SRAM model and are estimates. With an
 allowance of 20 mW for the logic, the first estimate of the block is about
-62 mW, about 98 mA per rail at 0.63 V. Sign-off measured 91.0 mW over the
-failover window of the workload run (run R19).
+62 mW, about 98 mA per rail at 0.63 V. Sign-off measured 91.4 mW over the
+failover window of the workload run (run R22).
 
 The bumps feed each rail's M9 straps 50 um apart, so most of the drop lies in
 M8 and M9 between bumps, and the worst cells are those farthest from a bump of
@@ -909,7 +909,9 @@ their rail. The M8 and M9 pitch is therefore the setting that governs the
 drop. With straps at 21.6 um pitch sign-off measured 14.7 mV on VDD (run R19),
 over the block's share, and an estimate on a placed database gave 18.7 mV
 with that grid, 18.6 mV with the M5 straps over the macros at half their
-pitch, and 10.9 mV with M8 and M9 at 10.8 um (run G1).
+pitch, and 10.9 mV with M8 and M9 at 10.8 um (run G1). With M8 and M9 at
+10.8 um sign-off measured 1.633% on VDD and 1.459% on VSS (run R22), within
+the block's 2%.
 
 Clock plan
 ----------
@@ -923,7 +925,12 @@ Integrated clock gates (the kit's ICGx1 behind ``skua_apm_clock_gate``) gate
 every wide register group with an enable, such as the bank read data
 registers, each lane's read and offer registers, the port registers, the
 event queue storage and the AXI data registers. ``test_mode`` drives the
-gates' test enable, so gated clocks run in test mode.
+gates' test enable, so gated clocks run in test mode. Since a gate's clock
+arrives before the mean register arrival that the port's budget counts
+from, the test enable has the least time of any port path: the last repair
+round builds its distribution again from the port's buffer, as two spines
+of repeaters every 50 um along the free bands south and north of the macro
+row, a branch buffer per strip and a leaf buffer per 30 um square of gates.
 
 In the layout each gate of the RTL is sized up to ICGx3 and split into
 clones with the same inputs, one for each group of at most 24 of its

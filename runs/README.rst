@@ -485,15 +485,15 @@ design. Area is standard-cell area without macros (14,141 um2).
      - 38,161 after pass 0 and 12,369 after pass 1, as R19
      - 7,604
    * - R22
-     - commit e5b9cf2 (same-pass rule in every writing lane, M8 and M9 at 10.8 um), make signoff; stopped in repair round 3 (route_passes.rst)
-     - post-route repair, round 2
-     - 53,492
-     - -37.7 (round 3's extraction, func mode; global route: -239.0, scaled estimate)
-     - -
-     - +18.56 (SS, the round's own report)
+     - commit e5b9cf2 (same-pass rule in every writing lane, M8 and M9 at 10.8 um), make signoff to repair round 4; rounds 5 to 7 and sign-off at 4339c41 (route_passes.rst)
+     - sign-off
+     - 53,594
+     - +6.96 (sign-off; global route: -239.0, scaled estimate)
+     - 0 (sign-off)
+     - +3.25 (sign-off, FF)
      - 0
-     - 9 after the detailed route, 0 after rounds 1 and 2
-     - 7,651
+     - none at sign-off
+     - 7,654
 
 P7 and P10 are placements of CI's runs in a clean clone, which do not route
 globally, so they have no overflow figure. C1 and C2 are timed with placement
@@ -512,6 +512,6 @@ Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``first_signoff.rst`` (R2's sign-off trial, R3), ``hold_cells.rst`` (C3, R4)
 ``route_passes.rst`` (R5, its sign-off runs, R5e, R7, R9, R10, R13 and its sign-off, R14, R15 and its sign-off, R16r, R17r, R18r, R19, R20, R21, R22), ``clock_slew.rst`` (C10, R10, R11, C13, C15), ``clock_gate_clones.rst``
 (C4 to C7, R6, R7), ``outline_50.rst`` (P11), ``scan_by_leaf.rst`` (C8, C9,
-R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database; E2 and E3 on R13's, E4 to E10 on R15's, E11 on R17r's, E12 on R18r's, E13 to E17 on R19's, E18t on R21's clock tree and global route databases)
+R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database; E2 and E3 on R13's, E4 to E10 on R15's, E11 on R17r's, E12 on R18r's, E13 to E17 on R19's, E18t on R21's clock tree and global route databases, E18 on R22's, whose patch was not laid out)
 and ``power_grid.rst`` (G1, static drop estimates of three grids on one
 placement, which has no row here).

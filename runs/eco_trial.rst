@@ -573,3 +573,37 @@ of R21's global route database carries a non-default rule, so the rule is
 not the cause, and the new route's length and layers are the likely one,
 which was not measured.
 None of these changes has run on a routed database yet.
+
+E18: the patch on R22's database, not laid out
+----------------------------------------------
+
+E18 is ``make signoff-eco`` at commit ``28a2d5e``, on R22's database after
+its fifth repair round (the current RTL, with the same-pass rule in every
+writing lane). The patched RTL's synthesis, the base's extraction and the
+constraints on its tree ran; ``eco.tcl`` then stopped in
+``flow/skua_apm/eco_patch.py``::
+
+  ValueError: no base net for _05345_, driven by ('u_rx.read_valid$_SDFF_PP0_', 'QN')
+
+On this database one of the patch's splits moves the D pin of the receive
+unit's ``read_valid`` register, whose new next state reads that register's
+own output. The split context left out every output of the loads it
+moves, so that a copied cone cannot read what it feeds; a register ends
+that loop. Only combinational loads' outputs are now left out (commit
+``46c98a4``). ``eco_patch.py`` was then run alone on E18's two netlists
+(the base's ``eco_base.tsv`` and the patched synthesis' ``eco_synth.tsv``,
+77 s)::
+
+  eco_patch: 12 registers, 260 gates, 33 nets driven anew, 4 split, 41 load pins rewired, 22 gates removed
+  eco_patch: all 9120 endpoints of the patched synthesis agree with the patched base
+  largest copies: 42 gates (a split of _35895_), 34 gates (read_valid's next state), 25 gates
+     (u_xbar.avst_addr[22]), 13 and 11 gates (two nets driven anew)
+
+The patch agrees with the patched synthesis, but its 272 cells exceed the
+budget of 200 cells added and moved before any repair, so ``eco.tcl``
+would stop at its own count (FLW-923); E17's patch on R19's database had
+12 registers and 118 gates with 10 nets driven anew. The new lane RTL
+changes the base's synthesis around the receive grant and the bank
+address selects, so that fewer nets of the base equal nets of the patched
+synthesis and the patch copies larger cones. The ECO stage was not run
+further on R22, and no ECO layout of the current RTL exists.

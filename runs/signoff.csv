@@ -3,19 +3,19 @@ skua_apm,bench_failover_cycles,1549
 skua_apm,bench_failover_end_ns,52527
 skua_apm,bench_failover_start_ns,50635
 skua_apm,bench_lookup_latency_cycles,4
-skua_apm,cell_area_um2,7776.02
+skua_apm,cell_area_um2,7654.28
 skua_apm,core_area_um2,40224.8
 skua_apm,die_area_um2,42024.5
 skua_apm,excepted_endpoints,4
 skua_apm,exceptions,5
-skua_apm,hold_slack_ns,0.003223
+skua_apm,hold_slack_ns,0.003253
 skua_apm,max_delays_ns,1.176
 skua_apm,period_ns,1.176
-skua_apm,power_mw,91.0017
-skua_apm,setup_slack_ns,0.001676
-skua_apm,synth_cells,41276
-skua_apm,timed_endpoints,40362
-skua_apm,wire_length_um,859180
+skua_apm,power_mw,91.4358
+skua_apm,setup_slack_ns,0.006961
+skua_apm,synth_cells,41082
+skua_apm,timed_endpoints,40635
+skua_apm,wire_length_um,817842
 skua_apm_eco,bench_failover_cycles,1549
 skua_apm_eco,bench_failover_end_ns,52527
 skua_apm_eco,bench_failover_start_ns,50635

@@ -9,98 +9,86 @@ its alternate path. It is one flat ASAP7 block, clocked at 850 MHz, delivered
 in two revisions: the base revision, and an ECO revision that adds the
 specification's aging rule to the AV and ST bank arbiters.
 
-![routed layout of run R19](runs/routed_r19.png)
+![routed layout of run R22](runs/routed_r22.png)
 
-The picture shows the base revision's final database of run R19 with its
-wires (`make route-image`, scaled to 800 pixels): the macro row across the
-middle of the core, the west strip and the GID memory on the east edge.
+The picture shows the base revision's final database of run R22 with its
+wires (`flow/skua_apm/image.tcl`, as `make route-image` runs it, scaled to
+800 pixels): the macro row across the middle of the core, the ST memories
+above it, the west strip and the GID memory on the east edge.
 
 ## Targets and results
 
-The base revision's figures come from run R19, `make signoff` in a clean
-clone of commit `d586cce` from an empty build folder, which repeated run
-R18r figure for figure: its `signoff run --record` wrote the same
-`runs/signoff.csv` (`runs/route_passes.rst`, R19). R18r was `make repair` in five
-rounds on the routed database of run R15 (`make signoff-base` from an
-empty build folder, flow of commit `b101c9a`), with the post-route repair
-of commits `3bb2bfb` to `49a2323`, then `make FINAL=repair signoff-base`,
-which ran `signoff run signoff/skua_apm.toml --record` whole and the
-project's own checks (`runs/route_passes.rst`, R15 and R18r). Run R20
-(`make signoff-base` at commit `8926b2c` on R19's build, whose fifth repair
-round the stage hash redid with a byte-equal database) gave the same
-verdict and figures. The ECO revision's come from run E17: `make eco` at
-commit `94a16bf` on R19's database, then the sign-off steps of `make
-signoff-eco` run one by one (`runs/eco_trial.rst`, E17). `runs/signoff.csv`
-holds R19's recorded figures, equal to R18r's and R20's, and E17's. Run
-R21, a rebuild of the base revision on another machine, was not ended and
-gives no figure here. Records of every run: `runs/README.rst`.
+The base revision's figures come from run R22 and are of the current RTL
+and grid: `make signoff` at commit `e5b9cf2` from a nearly empty build
+folder, stopped during its fourth post-route repair round, then continued
+on the same build folder with the fifth to seventh rounds and `make
+signoff-base` at commit `4339c41`, which ran `signoff run
+signoff/skua_apm.toml --record` whole and the project's own checks
+(`runs/route_passes.rst`, R22). The synthesis was of `e5b9cf2`, whose lane
+file differs from the current one in indentation alone; the current RTL
+synthesizes to the same netlist byte for byte. `runs/signoff.csv` holds
+R22's recorded figures and E17's.
 
-R19 and E17 are layouts of the RTL before commit `e5b9cf2` and of the grid
-with M8 and M9 straps at 21.6 um pitch. Commit `e5b9cf2` applies the
-same-pass rule in every lane that writes a QP, which that RTL applied only
-in receive ARM, LOAD and SET_STATE lanes, and halves the M8 and M9 pitch.
-No layout of the current RTL and grid has reached sign-off: run R22, `make
-signoff` at that commit from an empty build folder, routed clean in
-detail and was stopped in the third of its five post-route repair rounds
-so that the records could land: by round 2's extraction the func mode
-misses setup by 37.7 ps at SS, on 23 paths of the lanes' evaluation stage,
-which the same-pass change lengthens (`runs/route_passes.rst`, R22).
+The ECO revision has no layout of the current RTL: on R22's database the
+patch generator writes 272 cells, over the 200-cell budget (run E18,
+`runs/eco_trial.rst`). Its column gives run E17, `make eco` at commit
+`94a16bf` on the database of run R19, a layout of the RTL before commit
+`e5b9cf2` (which applies the same-pass rule in every lane that writes a QP)
+and of the grid with M8 and M9 straps at 21.6 um pitch. Records of every
+run: `runs/README.rst`.
 
-| target | limit | base revision (R19 = R18r = R20, sign-off) | ECO revision (E17, sign-off) |
+| target | limit | base revision (R22, sign-off) | ECO revision (E17, sign-off, earlier RTL) |
 |---|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +1.68 ps (+96.1 at TT, +135.6 at FF; R15 before the repair: -38.8 ps) | -25.4 ps, 19 endpoints, 204.5 ps in all (E11: -150.7 ps) |
-| hold, every corner | slack >= 0 | +5.38 ps at SS, +4.96 at TT, +3.22 at FF | +10.4 ps at SS, +8.2 at TT, -13.2 at FF (5 endpoints, lanes' QP registers to the AV2 memory's address) |
-| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 53.2 ps at SS, 50.2 at TT, 48.3 at FF (pass); `flow/check_clocks.tcl`: 49.1 ps slow, 47.4 ps fast (over the project's 30 ps) | 56.1 ps at SS, 55.2 at TT, 54.6 at FF (pass); `flow/check_clocks.tcl`: 49.2 ps slow, 51.6 ps fast |
-| clock slew at TT | at most 60 ps | 40.3 ps (pass) | 89.9 ps at 24 pins of one leaf that a new counter joined |
-| signal slew and capacitance | at most 320 ps | no pin over (pass) | 3 pins over at SS (worst 441 ps), 1 at TT |
-| routing, DRC, LVS | clean | clean (pass; the deck drew 89 of the die's 442 windows) | clean (pass) |
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +6.96 ps (+96.3 at TT, +140.9 at FF) | -25.4 ps, 19 endpoints, 204.5 ps in all (E11: -150.7 ps) |
+| hold, every corner | slack >= 0 | +12.4 ps at SS, +9.1 at TT, +3.25 at FF | +10.4 ps at SS, +8.2 at TT, -13.2 at FF (5 endpoints, lanes' QP registers to the AV2 memory's address) |
+| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 54.1 ps at SS, 49.8 at TT, 50.1 at FF (pass); `flow/check_clocks.tcl`: 51.3 ps slow, 50.1 ps fast (over the project's 30 ps) | 56.1 ps at SS, 55.2 at TT, 54.6 at FF (pass); `flow/check_clocks.tcl`: 49.2 ps slow, 51.6 ps fast |
+| clock slew at TT | at most 60 ps | 55.6 ps (pass) | 89.9 ps at 24 pins of one leaf that a new counter joined |
+| signal slew and capacitance | at most 320 ps | no pin over, worst 312.1 ps at SS (pass) | 3 pins over at SS (worst 441 ps), 1 at TT |
+| routing, DRC, LVS | clean | clean (pass) | clean (pass) |
 | header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) | 4 cycles |
 | 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles (bench `workload`) | 1,549 cycles |
 | failover under a receive check on one bank each cycle | ECO revision: at most 4,628 cycles | not bounded (listed) | 4,109 cycles (pass) |
 | ECO cells added and moved | at most 200 | - | 165 (160 added, 5 moved; pass), and 419 resized in place |
 | frozen ports, pins, pin order, outline, clock tree | unchanged from the base | - | pass (the 12 new loss counters excepted) |
-| SLVT share of cells | at most 35% | 8.0% of 55,635 cells | 8.8% of 55,795 cells |
+| SLVT share of cells | at most 35% | 9.9% of 53,594 cells | 8.8% of 55,795 cells |
 | outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 | the same |
-| starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 55.0% after routing | the same start |
-| cells and macros | about 50,000 and 13 | 55,757 (41,276 after synthesis), 13 | the base's and 160 added, 13 |
-| hold buffers | (project: as few as the skew allows) | 2,835 at the clock tree stage, 558 at global route, 20 in the repair | the base's |
+| starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 54.7% after routing | the same start |
+| cells and macros | about 50,000 and 13 | 53,594 (41,082 after synthesis), 13 | the base's and 160 added, 13 |
+| hold buffers | (project: as few as the skew allows) | 5,968 at the clock tree stage | the base's |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | the same |
-| power | from the workload | 91.0 mW over the failover window | 91.1 mW |
-| static IR drop | 3% per rail, of which the block keeps 2% (12.6 mV) | VDD 2.34% (14.7 mV), over the block's 12.6 mV; VSS 1.98% (12.5 mV) | 2.34%, VDD, over the block's 12.6 mV |
+| power | from the workload | 91.4 mW over the failover window | 91.1 mW |
+| static IR drop | 3% per rail, of which the block keeps 2% (12.6 mV) | VDD 1.633% (11.4 mV in sign-off's figure), VSS 1.459% (10.2 mV), within the block's 2% (pass, `flow/check_ir_share.py`) | 2.34%, VDD, over the block's 2% (grid at 21.6 um) |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) | pass on the patched RTL |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) | pass on the patched RTL |
 | gate simulation, equivalence | pass | pass | pass (equivalence with the patched RTL's synthesis) |
 
 ## Status
 
-skua-apm is **not signed off** as a design: no layout of the current RTL
-has been signed off (R22 is the first, above), the ECO revision is not
-signed off, the base revision's own clock check is open, and in R19 and
-E17 the VDD drop is over the block's share of the IR-drop limit. The base
-revision of the earlier RTL passed the sign-off command, `SIGNOFF PASS` in
-run R19, a `make signoff` from an empty build folder at commit `d586cce`,
-and again in R20 at commit `8926b2c`.
+skua-apm is **not signed off** as a design: the base revision of the
+current RTL and grid passed the sign-off command (`SIGNOFF PASS` in run
+R22), but its own clock check is open, and the ECO revision has no layout
+of the current RTL, since its patch exceeds the cell budget on R22's
+database.
 
 The last sign-off runs gave these verdicts, as they came:
 
-- Base revision, R19 (and R18r before it and R20 after it, with the same figures):
-  `SIGNOFF PASS skua_apm: 28 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults, record`. Of the project's own
-  checks in `make signoff-base`, the floorplan and scan check, the scan
-  shift simulation on the final netlist and the four-state reset check
-  passed, and the clock check failed at both corners (49.1 and 47.4 ps
-  against the project's 30 ps), so the make target failed, and `make
-  signoff` stopped there: R19 did not build the ECO revision. `make
-  signoff` now goes on to the ECO revision in that case and fails at the
-  end (commit `6d18060`); no run of it has been made since.
-- ECO revision, E17: `SIGNOFF FAIL skua_apm_eco (not signed off): 23
-  passed; failed: routing, drc, lvs; open: slack, clocks, electrical`.
-  Routing, DRC and LVS failed only because their pending rows from E11 no
-  longer held anything (no violation, marker or short); the rows are
-  removed. Slack, clocks and electrical are listed in `signoff/pending`
-  with E17's figures. Of the project's own checks, the floorplan and scan
-  check and the scan shift simulation passed, and the clock check failed
-  (49.2 and 51.6 ps against 30 ps).
+- Base revision, R22 (`make signoff-base` at commit `4339c41` on R22's
+  build folder): `SIGNOFF PASS skua_apm: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record`. Of the project's own
+  checks in the same target, the IR drop share (VDD 1.633%, VSS 1.459%,
+  within 2%), the floorplan and scan check, the scan shift simulation on
+  the final netlist and the four-state reset check passed, and the clock
+  check failed at both corners (51.3 and 50.1 ps against the project's 30
+  ps), so the make target failed. Three earlier sign-offs of R22, on the
+  fifth round's result and on two forms of the sixth round, failed on
+  slack and slew (`runs/route_passes.rst`, R22).
+- ECO revision: E18 (`make signoff-eco` at commit `28a2d5e` on R22's
+  fifth-round database) stopped in the patch generator; with its fix the
+  patch has 272 cells against the budget of 200, and the ECO stage was not
+  run further. The last ECO sign-off is E17's, on the earlier RTL:
+  `SIGNOFF FAIL skua_apm_eco (not signed off): 23 passed; failed: routing,
+  drc, lvs; open: slack, clocks, electrical` (routing, DRC and LVS failed
+  only on pending rows that no longer held anything, since removed).
 
 This is a flat block, so flat timing across a hierarchy does not apply.
 Release 1.0 has not been made: the ECO revision is not signed off, and no
@@ -109,117 +97,91 @@ to their end (`signoff run --release` was not run on either configuration).
 
 Closed:
 - RTL of every unit at full size, with four lanes (`LANES` 4,
-  `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`. The one
-  change since, the same-pass rule in every lane that writes a QP, has
-  one layout, R22, which did not reach sign-off; R19 and E17 were built
-  from the RTL before it. The ECO
-  revision's RTL is a patch in `eco/`.
-- The self-checking testbench: eleven runs pass on the RTL and on the
-  synthesized netlist, and sign-off's gate simulation passed on R18r's, R20's,
-  E11's and E17's final netlists. The walks run also covers review finding R3-3 (three
-  ports falling late in a walk): the walk ends within 660 + N cycles of the
-  last join, measured 647 (specification, Failover).
-- Coverage 99.6% of lines and 99.4% of branches, with no exclusion; every
-  drawn mutant is caught. Sign-off's equiv and rtl checks pass on R18r.
+  `runs/trial_synthesis.rst`). RTL freeze at commit `64d18d2`; the one
+  change since, the same-pass rule in every lane that writes a QP
+  (`e5b9cf2`), is in R22's layout. The ECO revision's RTL is a patch in
+  `eco/`.
+- The self-checking testbench: eleven runs pass on the RTL, and sign-off's
+  gate simulation passes on R22's synthesized and final netlists. The walks
+  run also covers review finding R3-3 (three ports falling late in a walk):
+  the walk ends within 660 + N cycles of the last join, measured 647
+  (specification, Failover).
+- Coverage 99.58% of lines and 99.42% of branches, with no exclusion; every
+  drawn mutant is caught (30 of 30, 20 of 20). Sign-off's equivalence and
+  rtl checks pass on R22.
 - The Murphi models of the APM protocol and the lane pipeline (`make model`).
-- The four-state reset check (`make reset-x`, also in CI), passed in R18r's
-  sign-off.
+- The four-state reset check (`make reset-x`, on the base revision's RTL,
+  and `make reset-x-eco`, on the ECO revision's patched RTL; both in CI),
+  passed in R22's `make signoff-base`.
 - Outline: the core follows from 50% starting utilization and a 1.6:1
   aspect (253.80 x 158.49 um, die 42,024 um2 against the 42,100 um2 goal).
   The macro row keeps 16 um channels and gets its width back from 1 um gaps
   and a 20.3 um west strip (`runs/outline_50.rst`);
   `flow/check_floorplan.py` holds the aspect to 1.5 to 1.7 and the
-  starting utilization to 49.5% or more, and passed on R19's and E17's
-  final databases.
+  starting utilization to 49.5% or more, and passed on R22's final
+  database.
 - Scan: 16 chains (15 of 457 to 458 flops on core_clk, one of 83 on
   cfg_clk), each scan port behind its own buffer, restitched along the
   clock leaves at the clock tree stage (`runs/scan_by_leaf.rst`); the scan
-  shift simulation passes on the placed netlist in CI and on R19's and
-  E17's final netlists.
-- Base revision, every sign-off check (R18r). Setup went from -38.8 ps
-  (R15) to +1.68 ps and hold to +3.22 ps at FF over five repair rounds,
-  each routing only the nets it changed: two at both corners on the flow's
-  constraints, one at SS and one at FF alone on constraints written on the
-  repaired tree (the flow's count every port budget from the register
-  nearest the mean clock arrival at global route, and read 2.9 ps better
-  than sign-off's timing), then a round of threshold voltage swaps alone, made on the
-  routed database so that every wire stays (`runs/route_passes.rst`, R16r
-  to R18r). The first round also routes again the nets of R15's 154 route
-  violations, takes the clock tree's non-default rule off before its route,
-  splits the one net of over 96 loads and moves the cell at the one supply
-  short; its registers more than 50 ps early get a clock delay buffer.
-  Sign-off found no routing violation, DRC marker or short, no pin over the
-  slew and capacitance limits, port registers within 53.2 ps of the mean
-  (58.8 ps), clock slew 40.3 ps at TT, and 91.0 mW.
-- ECO revision: the frozen check (ports, pins, pin order, outline, clock
-  tree), the cell budget (165 of 200), the loaded failover bound (4,109
-  cycles against 4,628), bench, coverage, mutants, equivalence with the
-  patched RTL's synthesis, gate simulation, routing, DRC, LVS and power
-  pass in E17's sign-off; the floorplan and scan check passes on its
-  final database. The stage's patch generator gives the lanes' and the
-  scan's grants, which are asked for only while the walker requests, the
-  aging rule's cofactor on the walker's turn, so that the lanes' late
-  requests no longer pass through the rule's gates (29 load pins, 11 gates;
-  `runs/eco_trial.rst`, E16 and E17); the sign-off equivalence proves the
-  result.
+  shift simulation passes on the placed netlist in CI and on R22's final
+  netlist.
+- Base revision, every sign-off check (R22). After the detailed route
+  (9 violations), seven post-route repair rounds, each routing in detail
+  only the nets it changed: two at both corners on the flow's constraints
+  (-142.4 ps, then -42.6 ps by their input's extraction), one at SS and one
+  at FF alone on constraints written on the repaired tree, a round of
+  threshold voltage swaps made on the routed database so that every wire
+  stays, then a sixth round that rebuilds the test_mode port's tree (692
+  clock gate test enables, which the rounds before had grown into chains
+  410 ps long across the block) as two spines of repeaters along the free
+  bands south and north of the macro row, buffers the far loads of the
+  nets over the slew limit and splits a failing path's last net of many
+  loads, and a seventh round of threshold voltage swaps. The sixth round
+  took five forms; the first three failed once routed, as their placement
+  estimates misled, and each later form was checked first with its changed
+  nets routed globally (`runs/route_passes.rst`, R22). Sign-off found no
+  routing violation, DRC marker or short, no pin over the slew and
+  capacitance limits, port registers within 54.1 ps of the mean (58.8 ps),
+  clock slew 55.6 ps at TT, and 91.4 mW.
+- Static IR drop on the grid with M8 and M9 straps at 10.8 um: VDD 1.633%
+  and VSS 1.459% in R22, within the block's 2% share of the 3% limit
+  (`flow/check_ir_share.py`, in `make signoff-base`).
+- ECO revision, on the earlier RTL (E17): the frozen check, the cell
+  budget (165 of 200), the loaded failover bound (4,109 cycles against
+  4,628), bench, coverage, mutants, equivalence with the patched RTL's
+  synthesis, gate simulation, routing, DRC, LVS and power passed in E17's
+  sign-off.
 - Hand-off views: `make views` wrote both revisions' LEF abstracts, Liberty
   (SS, TT, FF, one session each), SPEF of each corner and the SDC of both
-  modes, from R19's and E17's final databases, into `build/skua_apm` and
-  `build/skua_apm_eco` (not committed); these are the steps of `make
-  handoff` after `make eco`.
+  modes, from R19's and E17's final databases (not committed); not written
+  from R22's.
 - South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
   from R13's final database and written again unchanged from R15's,
-  R17r's and R19's (604 pins, 151 a port).
+  R17r's and R19's (604 pins, 151 a port); not written again from R22's.
 
 Open (each is listed in `signoff/pending` with its figure):
-- The project's clock check, both revisions: port registers 49.1 ps from
-  the mean at the slow corner in R18r and R19 (49.2 ps in E17) against the
-  project's 30 ps; sign-off's own bound of 58.8 ps holds in R18r. Three
-  attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
+- The project's clock check, both revisions: port registers 51.3 ps from
+  the mean at the slow corner in R22 (49.1 ps in R19, 49.2 ps in E17)
+  against the project's 30 ps; sign-off's own bound of 58.8 ps holds.
+  Three attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
   `runs/clock_gate_clones.rst`), a balance of the port register leaves at
   the clock tree stage (R11: 61.2 ps, since the global routes undo the
   placement estimate's balance), and the same balance at global route (R12:
   stopped with EST-0104, whose cause is in `runs/clock_slew.rst`).
   `flow/skua_apm/port_leaves.tcl` is not in the flow.
-- Static IR drop, both revisions: VDD 2.34% (14.7 mV) in R19, and the
-  same on the same grid in E17, against the block's 12.6 mV (2% of the
-  supply, its share of the 3% limit in the specification); VSS 1.98%
-  (12.5 mV, R19) is within it. The drop lies in M8 and M9 between the
-  bumps, not in the macro band (run G1, `runs/power_grid.rst`). M8 and M9
-  now carry straps at 10.8 um pitch in place of 21.6 um, 10.9 mV on VDD
-  against 18.7 mV by G1's placement estimate; no sign-off has measured
-  that grid yet.
-- ECO setup and hold: -25.4 ps at SS (19 endpoints) and -13.2 ps at FF (5
-  endpoints) in E17, both from the lanes' QP registers into the memories'
-  addresses through the receive grant, which needs the rule's full
-  function. A rewrite of the arbiter's RTL that keeps the walker request
-  off the grants (E3, E14) makes the patch over 500 gates, since its
-  synthesis restructures the address selects.
-- ECO clock slew at TT: 89.9 ps at 24 pins of the clock leaf that one new
-  loss counter joined, against 60 ps. ECO slew: 3 pins over at SS (worst
-  441 ps) and 1 at TT. To keep the chains within one flop of each other,
-  6 of the 12 counters join chains more than 40 um away, and their scan
-  wires load functional nets; the stage's repair rounds buffer most of
-  them within the cell budget.
-- Changes for the next ECO run, tried only up to the stage's route on
-  databases that are not routed (`runs/eco_trial.rst`, E18t), so not yet
-  shown to close anything: each counter takes the nearby leaf with the
-  least estimated clock slew and joins the chain where its scan links add
-  the least wire (0 to 5 um in the trial), and the chains are balanced
-  again by registers passing between neighbouring bands (32 in the
-  trial); a new cell over 240 ps of estimated slew takes a larger drive;
-  the last threshold voltage round reruns without the cells it sized up
-  and keeps no swap that takes hold at FF under 3 ps (E17's 159 swaps came
-  after the FF round). The counters' leaf in E17 (`clknet_leaf_30`) still
-  reads low by its estimate, so the leaf choice may not hold the clock
-  slew once the leaf is routed again.
-- The current RTL and grid (R22): setup -37.7 ps at SS in the func mode
-  after two of five post-route repair rounds, on the lanes' evaluation
-  stage from the command and read registers through the migrate decision,
-  which now waits for each operation's write condition, to the template
-  offer. Decoding the write conditions in the select stage, so that the
-  decision sees them from a register, is the next change; it has not been
-  made.
+- The ECO revision of the current RTL: on R22's database the patch
+  generator's patch agrees with the patched synthesis at all 9,120
+  endpoints but has 12 registers and 260 gates, 272 cells against the 200
+  that may be added or moved (E17's on R19's database: 130). The new lane
+  RTL changes the base's synthesis around the receive grant and the bank
+  address selects, so that fewer base nets equal nets of the patched
+  synthesis and the patch copies larger cones (33 nets driven anew against
+  10). No ECO layout of the current RTL exists, so its slack, clocks,
+  electrical checks, IR drop and clock check are unmeasured; E17's misses
+  on the earlier RTL (setup -25.4 ps at SS, hold -13.2 ps at FF, clock slew
+  89.9 ps at TT, 3 pins over the slew limit) stand in `signoff/pending`.
+  The changes to the ECO stage described in `runs/eco_trial.rst` (E18t)
+  have still not run on a routed database.
 - Testbench limits found with the same-pass case: the bench predicts the
   rule from `port_up` as it stands when it predicts, so a port change
   racing a writing lane is not predicted, and no run makes one beyond the
@@ -231,6 +193,17 @@ Open (each is listed in `signoff/pending` with its figure):
 - Receive load bound of the base revision, and the aging run: the base
   keeps the receive check ahead of the walker (review finding DR-6); both
   belong to the ECO revision.
+- `flow/skua_apm/repair_last.tcl` repeats about 40 lines of
+  `flow/skua_apm/repair_route.tcl` and `repair_vt.tcl` (the snapshot of
+  cells and pins, the legalization of changed cells and the choice of nets
+  to route again). Moving them into `post_route.tcl` changes the hashed
+  inputs of the whole post-route repair, which would have to run again on
+  R22; it was left for the next rebuild.
+- R22's base revision has not been built from an empty build folder in
+  one run: its first make stopped during the fourth repair round, and the
+  rounds after it, in their current form, ran on its build folder. Its
+  synthesis, the flow's stage hash and file dates are described in
+  `runs/route_passes.rst` (R22).
 
 ## Rebuild
 
@@ -245,8 +218,12 @@ holds a routed base revision.
 Run R22, `make signoff` at commit `e5b9cf2`, ran on this kind of machine at
 R19's speed: floorplan to detailed placement 13 min, clock tree 14 min,
 global route 28 min, detailed route 2 h 58 min (9 violations at its end),
-two repair rounds of 21 min each; it was stopped in the third round, 5 h
-in.
+repair rounds 1 to 4 in 67 min. On its build folder, the fifth round
+(threshold voltages) took 2 min, each form of the sixth round about 22 min
+(13 to 18 of them in the detailed route of its changed nets), the seventh
+round with fill, final report and GDS 8 min, and `make signoff-base` 14
+min. With the ECO revision (about 1 h 45 min in E17), a whole `make
+signoff` of the current flow would take about 6 h 45 min here.
 
 Run R19, `make signoff` in a clean clone of commit `d586cce` from an empty
 build folder (8 threads, 14 for the detailed route and the repair's
@@ -271,11 +248,12 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check on the base revision's RTL and on the ECO
 revision's patched RTL, the flow through detailed placement, `signoff run
 --early` on the placed database, the floorplan and scan check, and the scan
-shift simulation on the placed netlist. It passed all seven steps in 20
-minutes (beside R22's clock tree and global route) in a clean clone, with
-an empty HOME, of commit `16b316c`, which has every RTL, flow, constraint
-and test file of the latest commit; the commits after it change only the
-README, the documents, `signoff/pending` and `runs/`.
+shift simulation on the placed netlist. It passed all seven steps in 24
+minutes (beside R22's `make signoff-base`) in a clean clone, with an empty
+HOME, of commit `0ed27a3`. The commits after it change the sixth repair
+round's script (`flow/skua_apm/repair_last.tcl`) and its recipe in the
+`Makefile`, which CI does not run, and the README, the documents,
+`signoff/pending` and `runs/`.
 
 ## Layout of the repository
 
@@ -315,7 +293,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift` | the scan shift simulation on the placed netlist |
 | `make cts`, `make grt`, `make route`, `make finish` | the flow through the clock tree, global route, detailed route (14 threads, until clean or after pass 10, `flow/skua_apm/route.mk`) and GDS |
-| `make repair` | post-route repair on the detailed route, as the flow variant `repair`, in five rounds, each on its input's extraction (made in a session of its own) and each routing in detail only the nets it changed (`flow/skua_apm/repair_route.tcl`, bounds in `flow/skua_apm/repair.mk`). Round 1, at SS and FF on the flow's constraints: the drivers of clock pins over 60 ps at TT moved to their sinks, a clock delay buffer for registers more than 50 ps early at SS, a second driver for any net of more than 96 loads, port buffers, the cell at each supply short of the route moved by two sites, slew repair, setup repair by threshold voltage swaps and then size, hold repair to 3 ps, legalization of new and moved cells only, the clock tree's non-default rule taken off, and the nets of the route's remaining violations routed again. Round 2 repeats it on round 1's result; rounds 3 (SS) and 4 (FF) time one corner each on constraints written on the repaired tree (`flow/write_constraints.tcl`); round 5 swaps threshold voltages alone at SS (`flow/skua_apm/repair_vt.tcl`) and makes the swaps on the routed database by odb, which keeps every wire (`flow/skua_apm/repair_vt_apply.tcl`); then fill, final report and GDS |
+| `make repair` | post-route repair on the detailed route, as the flow variant `repair`, in seven rounds, each on its input's extraction (made in a session of its own) and each routing in detail only the nets it changed (`flow/skua_apm/repair_route.tcl`, bounds in `flow/skua_apm/repair.mk`). Round 1, at SS and FF on the flow's constraints: the drivers of clock pins over 60 ps at TT moved to their sinks, a clock delay buffer for registers more than 50 ps early at SS, a second driver for any net of more than 96 loads, port buffers, the cell at each supply short of the route moved by two sites, slew repair, setup repair by threshold voltage swaps and then size, hold repair to 3 ps, legalization of new and moved cells only, the clock tree's non-default rule taken off, and the nets of the route's remaining violations routed again. Round 2 repeats it on round 1's result; rounds 3 (SS) and 4 (FF) time one corner each on constraints written on the repaired tree (`flow/write_constraints.tcl`); round 5 swaps threshold voltages alone at SS (`flow/skua_apm/repair_vt.tcl`) and makes the swaps on the routed database by odb, which keeps every wire (`flow/skua_apm/repair_vt_apply.tcl`); round 6 (`flow/skua_apm/repair_last.tcl`), by odb alone, rebuilds the test_mode port's tree as two spines of repeaters along the free bands south and north of the macro row, with branch and leaf buffers, puts a buffer halfway to the far loads of each net over the slew limit, and splits in two the last net, of 16 loads or more, of each path under 5 ps; round 7 swaps threshold voltages again; then fill, final report and GDS |
 | `make route-image` | picture of the final database with its wires (of the variant that `FINAL` names) |
 | `make handoff-files` | copies the netlists, database and GDS that `signoff/skua_apm.toml` names into `build/skua_apm` |
 | `make eco-rtl`, `make eco-bench` | the ECO revision's RTL and testbench: the patches in `eco/` applied to a copy in `build/eco`, and its bench |
@@ -326,5 +304,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 Each flow target up to global route, and `make repair`, first runs `flow/stale_stages.sh`, which
 hashes every stage's inputs and cleans the first stage whose inputs changed in content, with
-every stage after it, since the flow itself decides by file dates. The detailed route's own
-settings (`route.mk`) and the post-route repair's (`repair.mk`) count only for their stages.
+every stage after it, since the flow itself decides by file dates; the inputs of every stage
+that keeps its results are then dated back to a fixed day, so that a new checkout, which dates
+every file at its own time, does not make the flow redo kept stages. The detailed route's own
+settings (`route.mk`) and the post-route repair's (`repair.mk`) count only for their stages, and
+the sixth repair round's script (`repair_last.tcl`) only for that round and those after it.
