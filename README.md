@@ -151,13 +151,14 @@ Closed:
   4,628), bench, coverage, mutants, equivalence with the patched RTL's
   synthesis, gate simulation, routing, DRC, LVS and power passed in E17's
   sign-off.
-- Hand-off views: `make views` wrote both revisions' LEF abstracts, Liberty
-  (SS, TT, FF, one session each), SPEF of each corner and the SDC of both
-  modes, from R19's and E17's final databases (not committed); not written
-  from R22's.
+- Hand-off views of the base revision: `make views VIEWS=build/skua_apm`
+  wrote R22's LEF abstract, Liberty (SS, TT, FF, one session each), SPEF of
+  each corner and the SDC of both modes beside its netlist, database and
+  GDS (not committed); the ECO revision's were last written from E17's
+  database, of the earlier RTL.
 - South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
   from R13's final database and written again unchanged from R15's,
-  R17r's and R19's (604 pins, 151 a port); not written again from R22's.
+  R17r's, R19's and R22's (604 pins, 151 a port).
 
 Open (each is listed in `signoff/pending` with its figure):
 - The project's clock check, both revisions: port registers 51.3 ps from
