@@ -607,3 +607,11 @@ changes the base's synthesis around the receive grant and the bank
 address selects, so that fewer nets of the base equal nets of the patched
 synthesis and the patch copies larger cones. The ECO stage was not run
 further on R22, and no ECO layout of the current RTL exists.
+
+One trial on the same two netlists, not in the tree: each split left out
+only the fan-out of its own moved loads, in place of all splits' together.
+The copy of ``read_valid``'s next state fell from 34 gates to 1, but the
+split of ``_35895_`` grew from 42 to 73 gates (12 registers and 291 gates in
+all), and where a split reused another split's copies the netlist had a
+combinational loop through 67 cells. The patch's size is the open point of
+the ECO revision on the current RTL.
