@@ -46,8 +46,10 @@ falls by 42% on VDD and 25% on VSS. ``flow/skua_apm/pdn.tcl`` takes that grid,
 and ``flow/power_sources.py`` wrote the feed points of both sign-off
 configurations again from R22's floorplan, since each bump moves onto the
 nearest strap of its rail. The 2% share is checked by
-``flow/check_ir_share.py`` on the sign-off figures; the new grid has no
-sign-off figure yet.
+``flow/check_ir_share.py`` on the sign-off figures. Sign-off later
+measured the new grid in R22: VDD 1.633% (11.4 mV in sign-off's figure)
+and VSS 1.459% (10.2 mV), within the block's 2% (``route_passes.rst``,
+R22).
 
 On the flow's own databases, whose grids the floorplan stage built, the
 estimate read 17.7 mV on VDD and 12.3 mV on VSS with the old grid (the
