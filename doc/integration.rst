@@ -293,7 +293,7 @@ The inputs of a port are the first 12 pins of its segment, apart from
 position, order, clock and budget, as read from the base revision's routed
 database and the functional constraints (``make pin-order``; the committed
 file was written from run R13's final database, flow of commit ``e2f0608``,
-and written again unchanged from R15's and R17r's; its 604 pins
+and written again unchanged from R15's, R17r's, R19's and R22's; its 604 pins
 stand 0.384 to 0.432 um apart, 151 in each port's segment). The file and the LEF are the
 reference for the south neighbour's pin placement.
 
@@ -360,16 +360,16 @@ neighbour register clocked at that mean arrival may therefore change its
 output at once, and the hold margin of the block's inputs is inside the
 block. The hold margin of the neighbours' inputs is the earliest change of a
 block output after the mean clock arrival at the FF corner. In the base
-revision's sign-off (run R18r) hold is met on every path at every corner,
-the worst by 3.22 ps at FF, 4.96 ps at TT and 5.38 ps at SS, so each input
-path keeps at least that margin, and the outputs' hold slack against their
-budgets is 35.8 ps at FF. Run R17r, before the last repair rounds, missed
-hold by 0.12 ps at FF on one input (``s_axi_awvalid``), and its outputs had
-35.3 ps at FF (``u_tx0.data_qpn[2]`` to ``scan_out[1]``), 53.1 ps at TT and
-77.9 ps at SS. The ECO revision's last sign-off (run E17, on R19's
-database) met hold at every input and output, and missed it by 13.2 ps at
-FF on five internal paths into the AV2 memory's address, with its output
-paths at 80.2 ps at SS (``u_tx0.data_qpn[2]`` to ``scan_out[1]``) and
+revision's sign-off (run R22) hold is met on every path at every corner,
+the worst by 3.25 ps at FF (a lane's offer register into the AV2 memory's
+write data), 9.1 ps at TT and 12.4 ps at SS (both from ``rx_req_sgid[60]``),
+so each input path keeps at least that margin, and the outputs' hold slack
+against their budgets is 26.7 ps at FF, 41.5 ps at TT and 68.1 ps at SS
+(``u_tx3.rsp_template[116]`` to ``tx3_rsp_template[116]``). The ECO
+revision's last sign-off (run E17, on R19's database, of the earlier RTL)
+met hold at every input and output, and missed it by 13.2 ps at FF on five
+internal paths into the AV2 memory's address, with its output paths at
+80.2 ps at SS (``u_tx0.data_qpn[2]`` to ``scan_out[1]``) and
 53.5 ps at TT. Hold across the
 boundary is judged in flat timing with each revision's netlist and SPEF,
 because the Liberty models overstate the earliest clock-to-output (Hand-off
