@@ -20,7 +20,7 @@ above it, the west strip and the GID memory on the east edge.
 
 The base revision's figures come from run R22 and are of the current RTL
 and grid: `make signoff` at commit `e5b9cf2` from a nearly empty build
-folder, stopped during its fourth post-route repair round, then continued
+folder, which ended after its fourth post-route repair round, then continued
 on the same build folder with the fifth to seventh rounds and `make
 signoff-base` at commit `4339c41`, which ran `signoff run
 signoff/skua_apm.toml --record` whole and the project's own checks
@@ -201,7 +201,7 @@ Open (each is listed in `signoff/pending` with its figure):
   inputs of the whole post-route repair, which would have to run again on
   R22; it was left for the next rebuild.
 - R22's base revision has not been built from an empty build folder in
-  one run: its first make stopped during the fourth repair round, and the
+  one run: its first make ended after the fourth repair round, and the
   rounds after it, in their current form, ran on its build folder. Its
   synthesis, the flow's stage hash and file dates are described in
   `runs/route_passes.rst` (R22).
