@@ -249,12 +249,10 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check on the base revision's RTL and on the ECO
 revision's patched RTL, the flow through detailed placement, `signoff run
 --early` on the placed database, the floorplan and scan check, and the scan
-shift simulation on the placed netlist. It passed all seven steps in 24
-minutes (beside R22's `make signoff-base`) in a clean clone, with an empty
-HOME, of commit `0ed27a3`. The commits after it change the sixth repair
-round's script (`flow/skua_apm/repair_last.tcl`) and its recipe in the
-`Makefile`, which CI does not run, and the README, the documents,
-`signoff/pending` and `runs/`.
+shift simulation on the placed netlist. It passed all seven steps in 17
+minutes in a clean clone, with an empty HOME, of commit `dd76939`, which
+has every RTL, flow, constraint and test file of the latest commit; the
+commits after it change only the README and the integration notes.
 
 ## Layout of the repository
 
