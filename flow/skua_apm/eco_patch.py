@@ -429,6 +429,55 @@ class Patch:
                 values[net] = value
         print(f"eco_patch: {changed} base nets take a new function, {len(self.substitutions)} of them are driven anew")
 
+    def rectify_registers(self, changed_nets, simulator, sources, order, wrong_count):
+        # a register's output that takes the function of a net of the patched synthesis, ahead of
+        # every load, needs only that net's cone: the receive unit's bank request read through the
+        # new grant is the whole rule. registers are tried one at a time, each kept while it lowers
+        # the count of wrong endpoints, and the result is kept only where none is left.
+        cone = self.fan_in(changed_nets)
+        counterparts = defaultdict(list)
+        for net, value in self.eco_off.items():
+            if self.eco_on.get(net) != value and informative(value, self.mask):
+                counterparts[value].append(net)
+        candidates = []
+        for net in sorted(cone):
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] == "" or self.combinational(self.base, driver[0]):
+                continue
+            if net in self.clock_nets or net not in sources:
+                continue
+            functions = defaultdict(list)
+            for counterpart in counterparts.get(self.base_values.get(net), []):
+                functions[self.eco_on[counterpart]].append(counterpart)
+            for function, nets in sorted(functions.items(), key=lambda item: sorted(item[1])):
+                candidates.append((net, function, sorted(nets)))
+        print(f"eco_patch: {len(candidates)} register outputs with a changed counterpart in the patched synthesis")
+        chosen = {}
+        best = wrong_count(simulator.run(sources, self.mask, order=order))
+        while best and candidates:
+            trials = []
+            for net, function, nets in candidates:
+                if net in chosen:
+                    continue
+                trial = dict(sources)
+                for other, (other_function, unused) in chosen.items():
+                    trial[other] = other_function
+                trial[net] = function
+                trials.append((wrong_count(simulator.run(trial, self.mask, order=order)), net, function, nets))
+            if not trials:
+                break
+            count, net, function, nets = min(trials, key=lambda item: (item[0], item[1]))
+            if count >= best:
+                break
+            chosen[net] = (function, nets)
+            best = count
+            print(f"eco_patch: register output {net} takes the function of {nets[0]}, {count} endpoints still differ")
+        if best or not chosen:
+            print("eco_patch: register outputs alone do not give the patched function")
+            return False
+        self.substitutions = {net: nets for net, (function, nets) in chosen.items()}
+        return True
+
     def consistent_loads(self, net, function, values, simulator, known):
         # loads whose outputs, with the net at the function, equal some net of the patched synthesis
         count = 0
@@ -514,6 +563,7 @@ class Patch:
 
     def simulate(self, simulator, sources, order):
         nets, pins = self.overrides()
+        sources = dict(sources, **{net: value for net, value in nets.items() if net in sources})
         self.values = simulator.run(sources, self.mask, overrides=nets, order=order, pin_overrides=pins)
         self.tainted = self.fan_out(list(self.substitutions))
         moved = []
@@ -1073,7 +1123,13 @@ def main():
     print(f"eco_patch: {len(changed)} of {len(common)} endpoints change")
 
     patch = Patch(base, eco, cells, mask, base_values, eco_off, eco_on, added)
-    patch.substitute([base_ends[key] for key in changed], eco_order, base_simulator, base_sources, base_order)
+
+    def wrong_count(values):
+        return sum(values.get(base_ends[key], 0) != eco_on.get(eco_ends[key], 0) for key in common)
+
+    changed_nets = [base_ends[key] for key in changed]
+    if not patch.rectify_registers(changed_nets, base_simulator, base_sources, base_order, wrong_count):
+        patch.substitute(changed_nets, eco_order, base_simulator, base_sources, base_order)
     patch.simulate(base_simulator, base_sources, base_order)
     wrong = [key for key in common if patch.values.get(base_ends[key], 0) != eco_on.get(eco_ends[key], 0)]
     print(f"eco_patch: {len(wrong)} endpoints still differ after the substitutions")
@@ -1112,6 +1168,7 @@ def main():
         base_check, unused = sources_of(base, cells, shared, mask)
         overrides = {net: eco_values[counterparts[0]] for net, counterparts in patch.substitutions.items()}
         pins = {load: eco_values[counterparts[0]] for net, (counterparts, loads) in patch.splits.items() for load in loads}
+        base_check.update({net: value for net, value in overrides.items() if net in base_check})
         ideal = base_simulator.run(base_check, mask, overrides=overrides, order=base_order, pin_overrides=pins)
         still = [key for key in common if ideal.get(base_ends[key], 0) != eco_values.get(eco_ends[key], 0)]
         print(f"eco_patch: with the substitutions alone {len(still)} endpoints differ on this seed")
