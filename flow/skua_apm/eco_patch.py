@@ -711,6 +711,32 @@ class Patch:
             else:
                 self.replace_net(output, net)
 
+    def keep_scan_inputs(self):
+        # a scan input behind a substituted register output, directly or through buffers and
+        # inverters, reads the register itself again, so that the chain still shifts its own bits
+        for net, source in sorted(self.sources.items()):
+            pending = [(net, 0)]
+            seen = set()
+            while pending:
+                current, parity = pending.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                for instance, pin in self.base.loads.get(current, []):
+                    if instance == "":
+                        continue
+                    cell = self.cells[self.base.instances[instance][0]]
+                    if cell.sequential and pin == "SI":
+                        if parity:
+                            raise ValueError(f"scan input {instance}/SI reads {net} inverted")
+                        self.rewired.append((instance, pin, source))
+                        print(f"eco_patch: {instance}/SI reads {source}, the former driver of {net}")
+                    elif not cell.sequential and len(cell.inputs()) == 1 and len(cell.outputs()) == 1:
+                        output = self.base.pins[instance].get(cell.outputs()[0])
+                        if output is not None:
+                            inverting = self.truth_table(cell.name, cell.outputs()[0], cell.inputs()) == 1
+                            pending.append((output, parity ^ inverting))
+
     def build_splits(self):
         for net in sorted(self.splits):
             counterparts, loads = self.splits[net]
@@ -1139,6 +1165,7 @@ def main():
         wrong = [key for key in common if patch.values.get(base_ends[key], 0) != eco_on.get(eco_ends[key], 0)]
         print(f"eco_patch: {len(wrong)} endpoints still differ after the splits")
     patch.build_substitutions()
+    patch.keep_scan_inputs()
     patch.build_splits()
     for key in wrong:
         patch.rewire(key, eco_ends[key])

@@ -159,6 +159,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: scan chain lengths traced: [lmap chain [lsort -integer [array names chain_flops]] {llength $chain_flops($chain)}]"
 
+# a chain that the trace leaves early would be balanced as a short one
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {![info exists new_cell([$inst getName])] && [string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {[array size chain_of] != $scan_flops} {
+  utl::error FLW 948 "eco: the scan trace reached [array size chain_of] of $scan_flops scan flops"
+}
+
 array set scan_place {}
 foreach chain [array names chain_flops] {
   foreach flop_name $chain_flops($chain) {
