@@ -4,7 +4,7 @@
 # again. writes the result to TRIAL_OUT, for flow/check_floorplan.py's chain check, and is never part
 # of the flow.
 #   make -C $FLOW_HOME ... run RUN_SCRIPT=flow/skua_apm/eco_scan_trial.tcl TRIAL_ODB=4_cts.odb \
-#     TRIAL_SDC=4_cts.sdc TRIAL_OUT=/tmp/trial.odb
+#     TRIAL_SDC=4_cts.sdc TRIAL_OUT=/tmp/trial.odb [TRIAL_BREAK='u_rx.bank_req$$_SDFF_PP0_']
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BLOCK_DIR)/setup.tcl
 load_design $::env(TRIAL_ODB) $::env(TRIAL_SDC)
@@ -36,6 +36,18 @@ for {set bank 0} {$bank < 4} {incr bank} {
     lappend eco_registers [list $name]
     set new_cell($name) $inst
   }
+}
+
+# TRIAL_BREAK names a register whose output moves to a net of its own first, as a substitution of that
+# output that left its scan load behind would: the trace must then stop the trial (FLW-948)
+if {[info exists ::env(TRIAL_BREAK)]} {
+  set register [$block findInst $::env(TRIAL_BREAK)]
+  if {$register eq "NULL"} {
+    utl::error FLW 949 "eco_scan_trial: no register $::env(TRIAL_BREAK)"
+  }
+  set output [$register findITerm QN]
+  $output disconnect
+  $output connect [odb::dbNet_create $block trial_break]
 }
 
 source $::env(BLOCK_DIR)/eco_scan.tcl
