@@ -21,12 +21,6 @@ WORDS = (1, 1, 2, 2, 3, 3, 5, 5)
 
 # a signature with fewer ones or zeros than this is too rare to tell two functions apart
 RARE = 12
-# patterns of the checker's seeds in all, in which a load must be seen before a net may take its
-# place there: with fewer, some of the block's nets match by chance
-CARE = 256
-# gates from a substituted net within which loads take earlier nets, and the largest copy for one
-RETIME_DEPTH = 4
-RETIME_COPY = 3
 
 # gates for the cofactors of the relaxation, with their inputs in the order tried
 COFACTOR_MASTERS = ("INVx1_ASAP7_75t_R", "AND2x2_ASAP7_75t_R", "NAND2x1_ASAP7_75t_R", "OR2x2_ASAP7_75t_R",
@@ -300,19 +294,6 @@ def endpoints(netlist, cells):
     for port, (direction, net) in netlist.ports.items():
         if direction == "OUTPUT" and not SKIPPED_OUTPUTS.match(port):
             found[("port", port)] = net
-    return found
-
-
-def levels(netlist, cells, order):
-    # combinational levels of each net from the ports and the sequential outputs
-    found = {}
-    for instance in order:
-        cell = cells[netlist.instances[instance][0]]
-        pins = netlist.pins[instance]
-        level = 1 + max([found.get(pins.get(pin), 0) for pin in cell.inputs()] or [0])
-        for pin in cell.outputs():
-            if pin in pins:
-                found[pins[pin]] = level
     return found
 
 
@@ -854,179 +835,6 @@ class Patch:
                     yield master, {pin: nets[index] for index, pin in enumerate(pins)}
                     break
 
-    def retime(self, checker, eco_order, budget):
-        # a load in the fan-out of a substituted register output that reaches the endpoints only
-        # under some condition takes the net of fewest levels that equals its input under that
-        # condition: a lane's grant needs only the walker's turn, and the firmware's grant the old
-        # request, so the lane requests, which arrive late, reach only the receive grant. the loads
-        # are taken deepest first, so that a gate that still needs the full function keeps it for
-        # the loads that need it. each change is made on the patched base as it stands and the
-        # care set is found again for each, so the changes cannot combine into a difference.
-        self.eco_levels = levels(self.eco, self.cells, eco_order)
-        self.eco_nets = sorted(net for net in self.eco_levels if net not in self.clock_nets)
-        self.budget = budget
-        moved = {(instance, pin) for instance, pin, net in self.rewired}
-        found = {}
-        frontier = [load for net in sorted(self.substitutions) for load in checker.patched.loads.get(net, []) if load[0] != ""]
-        for depth in range(RETIME_DEPTH):
-            following = []
-            for load in frontier:
-                if load in found or load in moved:
-                    continue
-                found[load] = depth
-                instance = load[0]
-                if instance in checker.patched.instances and checker.combinational(instance):
-                    cell = self.cells[checker.patched.instances[instance][0]]
-                    for output in cell.outputs():
-                        net = checker.patched.pins[instance].get(output)
-                        following += [other for other in checker.patched.loads.get(net, []) if other[0] != ""]
-            frontier = following
-        changes = 0
-        for load in sorted(found, key=lambda key: (-found[key], key)):
-            if len(self.gates) + len(self.registers) >= budget:
-                break
-            instance, pin = load
-            current = checker.patched.pins[instance][pin]
-            current_level = checker.levels.get(current, 0)
-            best = self.best_candidate(instance, checker.care(load), checker, current_level - 1)
-            if best is None:
-                continue
-            before = len(self.gates)
-            output = self.apply_candidate(load, best, checker)
-            if output is None:
-                continue
-            changes += 1
-            print(f"eco_patch: {instance}/{pin} takes {output} for {current}, level {best[0]} for {current_level}, "
-                  f"{len(self.gates) - before} new gates")
-        print(f"eco_patch: {changes} of {len(found)} loads within {RETIME_DEPTH} gates of the substituted nets "
-              f"take an earlier net")
-
-    def best_candidate(self, instance, cares, checker, current_level):
-        # (level, new gates, net or gate, copied) of the candidate of fewest levels, or None
-        best = None
-        if current_level <= 1 or sum(bin(care).count("1") for value, care in cares) < CARE:
-            return None
-        excluded = checker.fan_out_nets(instance)
-
-        def matches(values_of):
-            return all(((values_of(index) ^ value) & care) == 0 for index, (value, care) in enumerate(cares))
-
-        for net, level in checker.levels.items():
-            if level >= current_level or net in excluded or net in self.clock_nets:
-                continue
-            if (best is None or (level, 0) < best[:2]) and matches(lambda index: checker.values[index].get(net, 0)):
-                best = (level, 0, net, False)
-        for net in self.eco_nets:
-            level = self.eco_levels[net]
-            if level >= current_level or (best is not None and level > best[0]):
-                continue
-            if not matches(lambda index: checker.patterns[index][1].get(net, 0)):
-                continue
-            cost = self.cost(net, "substitution", set())
-            if cost and cost <= RETIME_COPY and (best is None or (level, cost) < best[:2]) and \
-                    len(self.gates) + len(self.registers) + cost <= self.budget:
-                best = (level, cost, net, True)
-        # one new gate over a new register's output and an earlier net: where the register holds one
-        # value the load needs a constant, where it holds the other the net
-        for register_net in sorted(set(self.register_outputs.values())):
-            gate = self.gate_over(register_net, cares, checker)
-            if gate is None:
-                continue
-            mask_of, positive_table, negative_table = gate
-            if sum(bin(part).count("1") for part in mask_of) < CARE:
-                continue
-            for net, level in checker.levels.items():
-                if level + 1 >= current_level or (best is not None and (level + 1, 1) >= best[:2]):
-                    continue
-                if net in excluded or net in self.clock_nets:
-                    continue
-                for inverted, table in ((False, positive_table), (True, negative_table)):
-                    if all(((checker.values[index].get(net, 0) ^ value ^ (self.mask if inverted else 0))
-                            & mask_of[index]) == 0 for index, (value, care) in enumerate(cares)):
-                        for master, pins in self.implementations(table, [register_net, net]):
-                            if master is not None:
-                                best = (level + 1, 1, (master, pins), False)
-                                break
-                        if best is not None and best[0] == level + 1:
-                            break
-        return best
-
-    def apply_candidate(self, load, best, checker):
-        # the candidate on the load, or None where a copy reuses a net below the load
-        state = self.save()
-        instance, pin = load
-        level, cost, net, copied = best
-        anchor = self.base.instances[instance][1:3] if instance in self.base.instances else None
-        if isinstance(net, tuple):
-            output = self.add_gate(net[0], net[1], anchor)
-        else:
-            output = self.copy(net, anchor, "substitution") if copied else net
-        self.rewired.append((instance, pin, output))
-        try:
-            checker.accept(self)
-        except ValueError:
-            self.restore(state, checker)
-            return None
-        return output
-
-    def save(self):
-        return (len(self.gates), len(self.connections), list(self.rewired), list(self.nets), dict(self.copied),
-                getattr(self, "net_count", 0), list(self.removed))
-
-    def restore(self, state, checker):
-        gates, connections, rewired, nets, copied, net_count, removed = state
-        self.removed = removed
-        del self.gates[gates:]
-        del self.connections[connections:]
-        self.rewired = rewired
-        self.nets = nets
-        self.copied = copied
-        self.net_count = net_count
-        checker.accept(self)
-
-    def gate_over(self, register_net, cares, checker):
-        # the care set split by the register's value: a gate over the register and one net serves
-        # where one part needs a constant and the other the net, in either polarity. returns the part
-        # that the net must match in each seed, and the gate's table for each polarity of the net
-        classes = []
-        regions = []
-        for held in (0, 1):
-            parts = []
-            for index, (value, care) in enumerate(cares):
-                register = checker.values[index].get(register_net, 0)
-                parts.append(care & (register if held else self.mask ^ register))
-            if all(value & part == 0 for (value, care), part in zip(cares, parts)):
-                classes.append("0")
-            elif all((self.mask ^ value) & part == 0 for (value, care), part in zip(cares, parts)):
-                classes.append("1")
-            else:
-                classes.append("net")
-            regions.append(parts)
-        if classes.count("net") != 1:
-            return None
-        held = classes.index("net")
-        tables = []
-        for inverted in (0, 1):
-            table = 0
-            for row in range(4):
-                register, net = row & 1, row >> 1 & 1
-                if register == held:
-                    bit = net ^ inverted
-                else:
-                    bit = int(classes[register])
-                table |= bit << row
-            tables.append(table)
-        return regions[held], tables[0], tables[1]
-
-    def add_gate(self, master, pins, anchor):
-        name = f"eco_gate_{len(self.gates)}"
-        output = self.new_net()
-        self.gates.append((name, master, anchor))
-        self.connections.append((name, self.cells[master].outputs()[0], output))
-        for pin, net in pins.items():
-            self.connections.append((name, pin, net))
-        return output
-
     def relax(self, checker):
         # a load of a substituted net that sees the new function only while one input of the net's
         # new gate holds a constant takes that gate's cofactor instead: a lane's grant is asked for
@@ -1071,7 +879,7 @@ class Patch:
             pending = [(load, 0, 0, None) for load in self.base.loads.get(net, []) if load[0] != "" and load not in moved]
             while pending:
                 load, parity, depth, copied = pending.pop(0)
-                if load in moved or load[0] in self.removed:
+                if load in moved:
                     continue
                 done = False
                 for cofactor_master, pins in candidates[parity]:
@@ -1154,8 +962,7 @@ class Patch:
         for name, master, anchor in self.gates:
             patched.instances[name] = (master, 0, 0, "NONE")
         for instance, pin, net in self.connections + self.rewired:
-            if instance not in self.removed:
-                patched.pins[instance][pin] = net
+            patched.pins[instance][pin] = net
         patched.loads = defaultdict(list)
         patched.driver = {}
         patched.connect(self.cells)
@@ -1174,7 +981,7 @@ class Patch:
             stream.write(f"set eco_nets {{{braced([[net] for net in self.nets])}}}\n")
             stream.write(f"set eco_substitutions {{{braced(sorted(self.sources.items()))}}}\n")
             stream.write(f"set eco_connections {{{braced(self.connections)}}}\n")
-            stream.write(f"set eco_rewired {{{braced([entry for entry in self.rewired if entry[0] not in self.removed])}}}\n")
+            stream.write(f"set eco_rewired {{{braced(self.rewired)}}}\n")
             stream.write(f"set eco_removed {{{braced([[name] for name in self.removed])}}}\n")
 
 
@@ -1205,53 +1012,6 @@ class Checker:
         for shared, eco_values in self.patterns:
             sources, unused = sources_of(self.patched, self.cells, shared, self.mask)
             self.values.append(self.simulator.run(sources, self.mask, order=order))
-        self.levels = levels(self.patched, self.cells, order)
-
-    def cone(self, instance):
-        cone = set()
-        stack = [instance] if self.combinational(instance) else []
-        while stack:
-            current = stack.pop()
-            if current in cone:
-                continue
-            cone.add(current)
-            cell = self.cells[self.patched.instances[current][0]]
-            for output in cell.outputs():
-                net = self.patched.pins[current].get(output)
-                for user, unused in self.patched.loads.get(net, []):
-                    if user != "" and self.combinational(user):
-                        stack.append(user)
-        return sorted(cone, key=self.position.get)
-
-    def fan_out_nets(self, instance):
-        nets = set()
-        for current in self.cone(instance):
-            cell = self.cells[self.patched.instances[current][0]]
-            nets.update(self.patched.pins[current][output] for output in cell.outputs() if output in self.patched.pins[current])
-        return nets
-
-    def care(self, load):
-        # for each seed, the value that the load pin sees and the patterns in which it reaches an endpoint
-        instance, pin = load
-        net = self.patched.pins[instance][pin]
-        order = self.cone(instance)
-        result = []
-        for values in self.values:
-            value = values.get(net, 0)
-            if load in self.eco_ends:
-                result.append((value, self.mask))
-                continue
-            care = 0
-            if order:
-                flipped = self.simulator.run(values, self.mask, order=order, pin_overrides={load: self.mask ^ value})
-                for current in order:
-                    cell = self.cells[self.patched.instances[current][0]]
-                    for output in cell.outputs():
-                        output_net = self.patched.pins[current].get(output)
-                        if output_net in self.keys_of:
-                            care |= flipped.get(output_net, 0) ^ values.get(output_net, 0)
-            result.append((value, care))
-        return result
 
     def combinational(self, instance):
         cell = self.cells.get(self.patched.instances[instance][0])
@@ -1304,8 +1064,6 @@ def main():
     parser.add_argument("platform")
     parser.add_argument("patch", help="Tcl patch to write")
     parser.add_argument("--new-registers", default="*lost_count*")
-    parser.add_argument("--max-cells", type=int, default=130,
-                        help="registers and gates of the patch, above which no load takes a copied net")
     arguments = parser.parse_args()
 
     base = Netlist(arguments.base)
@@ -1416,9 +1174,8 @@ def main():
             if cells[eco.instances[name][0]].directions.get(pin) == "input" and pin not in CLOCK_PINS:
                 patch.register_input(name, pin, net)
     patch.sweep()
-    checker = Checker(eco, eco_simulator, eco_order, cells, keys, added, mask, seeds=(4, 5, 6))
+    checker = Checker(eco, eco_simulator, eco_order, cells, keys, added, mask, seeds=(4, 5))
     checker.accept(patch)
-    patch.retime(checker, eco_order, arguments.max_cells)
     patch.relax(checker)
     patch.summary()
 
