@@ -48,8 +48,8 @@ same place with the same wiring and budgets.
    * - Added logic
      - None
      - A 3-bit loss counter per bank, 12 flops on existing clock leaves and
-       scan chains. Run E17 added 160 cells and moved 5, against at most 200
-       added or moved, and resized 419 in place
+       scan chains. Run E19 added 102 cells and moved 4, against at most 200
+       added or moved, and resized 315 in place
 
 The port signals, the order of responses and every budget below are the same
 in both revisions. The loss counters clear on core reset, and a cfg reset alone
@@ -62,7 +62,11 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of both revisions, each into its revision's
-folder. The ECO revision's folder is first written by ``make eco``.
+folder. The ECO revision's folder is first written by ``make eco``. The ECO
+revision's views come from run E19, whose sign-off misses setup inside the
+block by 33.1 ps at SS on 13 memory write-data paths, so they are the best
+routed database of that revision and not a signed-off one. Its port paths
+meet their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -366,11 +370,8 @@ write data), 9.1 ps at TT and 12.4 ps at SS (both from ``rx_req_sgid[60]``),
 so each input path keeps at least that margin, and the outputs' hold slack
 against their budgets is 26.7 ps at FF, 41.5 ps at TT and 68.1 ps at SS
 (``u_tx3.rsp_template[116]`` to ``tx3_rsp_template[116]``). The ECO
-revision's last sign-off (run E17, on R19's database, of the earlier RTL)
-met hold at every input and output, and missed it by 13.2 ps at FF on five
-internal paths into the AV2 memory's address, with its output paths at
-80.2 ps at SS (``u_tx0.data_qpn[2]`` to ``scan_out[1]``) and
-53.5 ps at TT. Hold across the
+revision's sign-off (run E19, on R22's database) met hold on every path at
+every corner, the worst by 3.16 ps at FF (a scan link in the event queue). Hold across the
 boundary is judged in flat timing with each revision's netlist and SPEF,
 because the Liberty models overstate the earliest clock-to-output (Hand-off
 views).
@@ -418,9 +419,8 @@ The base revision's sign-off (run R22) measured 91.4 mW over the failover
 window of the workload, and a static drop of 1.633% on VDD (11.4 mV in
 sign-off's figure) and 1.459% on VSS (10.2 mV), both within the block's 2%.
 With the feeding grid's 1% the drop at the cells stays within the 3%. The
-ECO revision keeps the base revision's die and grid; no ECO layout of the
-current RTL has been measured (run E17, on the earlier RTL and a grid with
-M8 and M9 at 21.6 um pitch, measured 91.1 mW and 2.34% on VDD). The macro
+ECO revision keeps the base revision's die and grid; its sign-off (run E19)
+measured 91.5 mW, 1.633% on VDD and 1.458% on VSS. The macro
 powers come from the abstract SRAM model, so these figures are estimates.
 
 

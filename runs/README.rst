@@ -512,6 +512,6 @@ Records: ``trial_synthesis.rst`` (S3, S4), ``placement_trial.rst`` (P1 to P4),
 ``first_signoff.rst`` (R2's sign-off trial, R3), ``hold_cells.rst`` (C3, R4)
 ``route_passes.rst`` (R5, its sign-off runs, R5e, R7, R9, R10, R13 and its sign-off, R14, R15 and its sign-off, R16r, R17r, R18r, R19, R20, R21, R22), ``clock_slew.rst`` (C10, R10, R11, C13, C15), ``clock_gate_clones.rst``
 (C4 to C7, R6, R7), ``outline_50.rst`` (P11), ``scan_by_leaf.rst`` (C8, C9,
-R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database; E2 and E3 on R13's, E4 to E10 on R15's, E11 on R17r's, E12 on R18r's, E13 to E17 on R19's, E18t on R21's clock tree and global route databases, E18 on R22's, whose patch was not laid out)
+R7, R8, R9) and ``eco_trial.rst`` (E1, the ECO revision's layout on R5's database; E2 and E3 on R13's, E4 to E10 on R15's, E11 on R17r's, E12 on R18r's, E13 to E17 on R19's, E18t on R21's clock tree and global route databases, E18 on R22's, whose patch was not laid out, and E19 and E20 on R22's)
 and ``power_grid.rst`` (G1, static drop estimates of three grids on one
 placement, which has no row here).

@@ -615,3 +615,173 @@ split of ``_35895_`` grew from 42 to 73 gates (12 registers and 291 gates in
 all), and where a split reused another split's copies the netlist had a
 combinational loop through 67 cells. The patch's size is the open point of
 the ECO revision on the current RTL.
+
+E19: the patch at the receive request register, routed and signed off
+---------------------------------------------------------------------
+
+The rule changes only what the four bank arbiters read of the receive
+unit's bank request: every grant, loss and select follows from
+``receive_request && !(walker_turn && walker_request)`` in place of the
+request. ``eco_patch.py`` now tries, ahead of its other steps, the
+register outputs in the fan-in of the changed endpoints that equal a
+changed net of the patched synthesis while the rule is off (commit
+``423db8d``). On R22's database one is enough::
+
+  eco_patch: 1372 of 9108 endpoints change
+  eco_patch: 1 register outputs with a changed counterpart in the patched synthesis
+  eco_patch: register output _05217_ takes the function of _10306_, 0 endpoints still differ
+  eco_patch: _05217_ takes the function of _10306_, 46 new gates
+  eco_patch: 12 registers, 83 gates, 1 nets driven anew, 0 split, 9 load pins rewired, 0 gates removed
+  eco_patch: all 9120 endpoints of the patched synthesis agree with the patched base
+
+``_05217_`` is the output of ``u_rx.bank_req``. The first ``make
+signoff-eco`` at ``423db8d`` was stopped in the ECO stage after 17
+minutes: the register also drives the scan input of ``u_rx.match_valid``
+through a buffer, so that scan input read the new function, the trace of
+chain 11 ended after 74 flops, and the chain balance was about to pass 383
+registers between chains. A scan input behind a substituted register
+output now reads the register again, and the stage stops (FLW-948) when
+its trace misses a scan flop (``0340d8e``).
+``flow/skua_apm/eco_scan_trial.tcl`` with ``TRIAL_BREAK`` on R22's final
+database shows that stop: 6,556 of 6,939 scan flops reached.
+
+E19 is ``make signoff-eco`` at ``0340d8e`` on R22's hand-off database, 112
+minutes with the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of E19
+     - Setup (ps)
+     - Hold (ps)
+     - Route violations after
+   * - ECO stage, patched and placed (estimates)
+     - -319.2
+     - -38.3
+     -
+   * - ECO stage, after its repair (95 cells added, 155 resized)
+     - -24.6
+     - -38.3
+     - 0 (274 nets, 1,401 s)
+   * - round eco2, SS, extracted before it
+     - -74.6
+     - -27.8
+     - 408 (32 nets, 1,873 s)
+   * - round eco3, FF, extracted before it
+     - 140.9 (FF)
+     - -6.9
+     - 0 (8 nets, 820 s)
+   * - round eco4, SS, extracted before it
+     - -32.7
+     - 2.9
+     -
+   * - round eco4, after its threshold voltage pass (58 swaps)
+     - -18.5 by its own timing, with both corners loaded
+     - 2.9
+     -
+   * - sign-off
+     - -33.1 (13 endpoints)
+     - +3.16
+     - none
+
+::
+
+  eco cells: 5_2_route.odb against final.odb: 102 added, 4 moved, 315 resized in place, 0 removed;
+       added, moved and removed 106, at most 200
+  SIGNOFF FAIL skua_apm_eco (not signed off): 26 passed; failed: clocks, electrical; open: slack;
+       not applicable: antenna, rebuilt, levels, faults, record
+  clocks, electrical: nothing fails under their pending rows (E17's clock slew and slew misses),
+       so only the rows fail
+  slack: setup/func/SS -33.1 ps, u_walker.slot_tail to u_xbar.u_av0.u_mem wd_in[22];
+       13 of 23,539 endpoints miss, by 149.7 ps in all
+  frozen, equiv, gatesim, bench (loaded failover 4,109 cycles), coverage, mutants, drc, lvs,
+       routing, ir, power (91.5 mW): pass; hold +3.16 ps
+  flow/check_ir_share.py: VDD 1.633%, VSS 1.458%: pass
+  flow/check_floorplan.py: pass (chains 457 to 458 and 83)
+  scan shift on the final netlist: pass, 16 chains, 1,912 cycles
+  make reset-x-eco: pass
+  flow/check_clocks.tcl: 51.4 ps at the slow corner, 49.9 ps at the fast one (bound 30): fail
+
+All 13 endpoints are write data of the AV0, TPL0 and AV3 memories. Their
+paths run from the lanes' registers through the lane requests into the
+new gates of the walker's request, then through the bank's own receive
+test (``_37889_``, ``_44700_``) into the lane write grant and its select
+tree of 36 loads. With the new function on the register's output, every
+load of the request sees the walker's request, also those that the rule
+reaches only while a lane requests, where the walker's turn alone decides.
+The fourth round's own figure was 14.7 ps better than sign-off's: a
+session of the same database and parasitics with the slow corner alone
+read -33.1 ps, as sign-off did.
+
+The pending rows of E17's clock slew and slew misses were then removed,
+and ``signoff run signoff/skua_apm_eco.toml --record`` ran again on E19's
+database: ``SIGNOFF OPEN skua_apm_eco (not signed off): 28 passed; open:
+slack``, with the same figures. ``make views VIEWS=build/skua_apm_eco``
+wrote the ECO revision's hand-off views from this database.
+
+E20: loads of the request take earlier nets, not kept
+------------------------------------------------------
+
+``eco_patch.py`` at ``319f3fc`` kept E19's substitution and then looked at
+every load within four gates of the substituted net, deepest first. For
+each load it found, on three seeds of its own, the patterns in which the
+load is seen at an endpoint, and gave the load the net of fewest levels
+that equals its input on those patterns: a net of the patched base, one new
+gate over a new counter's output and such a net, or a copy of at most three
+gates of the patched synthesis. A load had to be seen in at least 256 of
+the 24,576 patterns. Each change was made on the patched base as it stood,
+so that the next load's patterns already followed it, and the fourth
+seed's check compared all endpoints at the end::
+
+  eco_patch: 92 of 231 loads within 4 gates of the substituted nets take an earlier net
+  eco_patch: 12 registers, 120 gates, 1 nets driven anew, 0 split, 101 load pins rewired, 0 gates removed
+  eco_patch: all 9120 endpoints of the patched synthesis agree with the patched base
+
+E19's worst path read the new net ``eco_net_99`` (6 levels) at ``_37906_``
+in place of 12 levels. E20 is ``make signoff-eco`` at ``319f3fc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of E20
+     - Setup (ps)
+     - Hold (ps)
+   * - ECO stage, patched and placed (estimates)
+     - -177.7
+     - -38.3
+   * - ECO stage, after its repair (132 cells added, 17 resized)
+     - +0.4
+     - -38.3
+   * - round eco2, SS, extracted before it
+     - -461.8
+     - -27.5
+   * - round eco3, FF, extracted before it
+     - 139.6 (FF)
+     - -6.7
+   * - round eco4, SS, extracted before it
+     - -290.7
+     - -3.6
+   * - round eco4, after its threshold voltage pass, both corners loaded
+     - -197.1
+     - -3.6
+
+::
+
+  eco cells: 141 added, 4 moved, 1138 resized in place, 0 removed; added, moved and removed 145, at most 200
+
+Before the second round, place12101/A and three other buffers read up to
+643 ps of slew: 19 of the 92 loads moved are inputs of the base's
+placement and repair buffers, whose trees were sized for their old drivers
+and then hung on small new gates placed among their other loads. The estimates did not show it, and two
+repair rounds left 443 endpoints failing. E20 was stopped after the
+fourth round's cell count, before its fill and sign-off, and the step was
+taken out again (``727b8aa``), so that the flow gives E19's patch. Two
+earlier forms of the step, in which a gate kept its old inputs for its
+loads, were tried on the netlists alone: one differed from the patched
+synthesis at 60 endpoints on the fourth seed, the other at 177 on the
+checker's own, and neither was laid out.
+
+A patch that keeps the full function for the receive grant alone, and
+gives the lane write grants the walker's turn ahead of the buffer trees
+rather than in their place, is the next change for the ECO revision's
+setup; it has not been tried.

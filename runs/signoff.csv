@@ -21,17 +21,17 @@ skua_apm_eco,bench_failover_end_ns,52527
 skua_apm_eco,bench_failover_start_ns,50635
 skua_apm_eco,bench_loaded_failover_cycles,4109
 skua_apm_eco,bench_lookup_latency_cycles,4
-skua_apm_eco,cell_area_um2,7796.12
+skua_apm_eco,cell_area_um2,7668.92
 skua_apm_eco,core_area_um2,40224.8
 skua_apm_eco,die_area_um2,42024.5
-skua_apm_eco,eco_cells,165
+skua_apm_eco,eco_cells,106
 skua_apm_eco,excepted_endpoints,4
 skua_apm_eco,exceptions,5
-skua_apm_eco,hold_slack_ns,-0.013204
+skua_apm_eco,hold_slack_ns,0.003164
 skua_apm_eco,max_delays_ns,1.176
 skua_apm_eco,period_ns,1.176
-skua_apm_eco,power_mw,91.1031
-skua_apm_eco,setup_slack_ns,-0.025369
-skua_apm_eco,synth_cells,42217
-skua_apm_eco,timed_endpoints,40422
-skua_apm_eco,wire_length_um,864863
+skua_apm_eco,power_mw,91.5193
+skua_apm_eco,setup_slack_ns,-0.033128
+skua_apm_eco,synth_cells,42311
+skua_apm_eco,timed_endpoints,40695
+skua_apm_eco,wire_length_um,819029

@@ -27,37 +27,36 @@ signoff/skua_apm.toml --record` whole and the project's own checks
 (`runs/route_passes.rst`, R22). The synthesis was of `e5b9cf2`, whose lane
 file differs from the current one in indentation alone; the current RTL
 synthesizes to the same netlist byte for byte. `runs/signoff.csv` holds
-R22's recorded figures and E17's.
+R22's recorded figures and E19's.
 
-The ECO revision has no layout of the current RTL: on R22's database the
-patch generator writes 272 cells, over the 200-cell budget (run E18,
-`runs/eco_trial.rst`). Its column gives run E17, `make eco` at commit
-`94a16bf` on the database of run R19, a layout of the RTL before commit
-`e5b9cf2` (which applies the same-pass rule in every lane that writes a QP)
-and of the grid with M8 and M9 straps at 21.6 um pitch. Records of every
-run: `runs/README.rst`.
+The ECO revision's figures come from run E19, `make signoff-eco` at
+commit `0340d8e` on R22's database, which ran the ECO stage, its three
+repair rounds, `signoff run signoff/skua_apm_eco.toml --record` and the
+project's own checks (`runs/eco_trial.rst`, E19); the patch generator of
+the current commit is the same as at `0340d8e`. Records of every run:
+`runs/README.rst`.
 
-| target | limit | base revision (R22, sign-off) | ECO revision (E17, sign-off, earlier RTL) |
+| target | limit | base revision (R22, sign-off) | ECO revision (E19, sign-off) |
 |---|---|---|---|
-| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +6.96 ps (+96.3 at TT, +140.9 at FF) | -25.4 ps, 19 endpoints, 204.5 ps in all (E11: -150.7 ps) |
-| hold, every corner | slack >= 0 | +12.4 ps at SS, +9.1 at TT, +3.25 at FF | +10.4 ps at SS, +8.2 at TT, -13.2 at FF (5 endpoints, lanes' QP registers to the AV2 memory's address) |
-| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 54.1 ps at SS, 49.8 at TT, 50.1 at FF (pass); `flow/check_clocks.tcl`: 51.3 ps slow, 50.1 ps fast (over the project's 30 ps) | 56.1 ps at SS, 55.2 at TT, 54.6 at FF (pass); `flow/check_clocks.tcl`: 49.2 ps slow, 51.6 ps fast |
-| clock slew at TT | at most 60 ps | 55.6 ps (pass) | 89.9 ps at 24 pins of one leaf that a new counter joined |
-| signal slew and capacitance | at most 320 ps | no pin over, worst 312.1 ps at SS (pass) | 3 pins over at SS (worst 441 ps), 1 at TT |
+| core_clk 850 MHz setup, slow corner (SS, 0.63 V, 100 C, 5% OCV) | slack >= 0 | +6.96 ps (+96.3 at TT, +140.9 at FF) | -33.1 ps, 13 endpoints, 149.7 ps in all (memory write data behind the new receive grant) |
+| hold, every corner | slack >= 0 | +12.4 ps at SS, +9.1 at TT, +3.25 at FF | +3.16 ps at FF, a scan link in the event queue (pass) |
+| registers on port paths | within 58.8 ps of the mean clock arrival (project: 30 ps) | 54.1 ps at SS, 49.8 at TT, 50.1 at FF (pass); `flow/check_clocks.tcl`: 51.3 ps slow, 50.1 ps fast (over the project's 30 ps) | within 58.8 ps at every corner (pass); `flow/check_clocks.tcl`: 51.4 ps slow, 49.9 ps fast |
+| clock slew at TT | at most 60 ps | 55.6 ps (pass) | within 60 ps (pass) |
+| signal slew and capacitance | at most 320 ps | no pin over, worst 312.1 ps at SS (pass) | no pin over (pass) |
 | routing, DRC, LVS | clean | clean (pass) | clean (pass) |
 | header lookup latency | at most 5 cycles | 4 cycles (bench `latency`) | 4 cycles |
 | 1,024-QP failover, stated load | at most 2,100 cycles | 1,549 cycles (bench `workload`) | 1,549 cycles |
 | failover under a receive check on one bank each cycle | ECO revision: at most 4,628 cycles | not bounded (listed) | 4,109 cycles (pass) |
-| ECO cells added and moved | at most 200 | - | 165 (160 added, 5 moved; pass), and 419 resized in place |
+| ECO cells added and moved | at most 200 | - | 106 (102 added, 4 moved; pass), and 315 resized in place |
 | frozen ports, pins, pin order, outline, clock tree | unchanged from the base | - | pass (the 12 new loss counters excepted) |
-| SLVT share of cells | at most 35% | 9.9% of 53,594 cells | 8.8% of 55,795 cells |
+| SLVT share of cells | at most 35% | 9.9% of 53,594 cells | 10.6% of 53,574 cells (`flow/check_floorplan.py`) |
 | outline | about 1.6:1, south edge long, die at most 42,100 um2 | 1.60:1, core 253.80 x 158.49 um, die 42,024 um2 | the same |
 | starting utilization | 50% | 50.05% (20,132 um2 of cells and macros); 54.7% after routing | the same start |
-| cells and macros | about 50,000 and 13 | 53,594 (41,082 after synthesis), 13 | the base's and 160 added, 13 |
+| cells and macros | about 50,000 and 13 | 53,594 (41,082 after synthesis), 13 | 53,574 in `flow/check_floorplan.py`'s count (53,472 in the base's, and 102 added), 13 |
 | hold buffers | (project: as few as the skew allows) | 5,968 at the clock tree stage | the base's |
 | signal layers | M1 to M7, M8/M9 power only | M2 to M7; M8 and M9 carry only the power grid | the same |
-| power | from the workload | 91.4 mW over the failover window | 91.1 mW |
-| static IR drop | 3% per rail, of which the block keeps 2% (12.6 mV) | VDD 1.633% (11.4 mV in sign-off's figure), VSS 1.459% (10.2 mV), within the block's 2% (pass, `flow/check_ir_share.py`) | 2.34%, VDD, over the block's 2% (grid at 21.6 um) |
+| power | from the workload | 91.4 mW over the failover window | 91.5 mW |
+| static IR drop | 3% per rail, of which the block keeps 2% (12.6 mV) | VDD 1.633% (11.4 mV in sign-off's figure), VSS 1.459% (10.2 mV), within the block's 2% (pass, `flow/check_ir_share.py`) | VDD 1.633%, VSS 1.458%, within the block's 2% (pass, `flow/check_ir_share.py`) |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches (bench) | pass on the patched RTL |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught (bench) | pass on the patched RTL |
 | gate simulation, equivalence | pass | pass | pass (equivalence with the patched RTL's synthesis) |
@@ -66,9 +65,10 @@ run: `runs/README.rst`.
 
 skua-apm is **not signed off** as a design: the base revision of the
 current RTL and grid passed the sign-off command (`SIGNOFF PASS` in run
-R22), but its own clock check is open, and the ECO revision has no layout
-of the current RTL, since its patch exceeds the cell budget on R22's
-database.
+R22), but its own clock check is open, and the ECO revision of the current
+RTL (run E19, on R22's database) misses setup at SS by 33.1 ps on 13
+memory write-data endpoints; its other sign-off checks and the project's
+own checks but the clock check pass.
 
 The last sign-off runs gave these verdicts, as they came:
 
@@ -82,13 +82,23 @@ The last sign-off runs gave these verdicts, as they came:
   ps), so the make target failed. Three earlier sign-offs of R22, on the
   fifth round's result and on two forms of the sixth round, failed on
   slack and slew (`runs/route_passes.rst`, R22).
-- ECO revision: E18 (`make signoff-eco` at commit `28a2d5e` on R22's
-  fifth-round database) stopped in the patch generator; with its fix the
-  patch has 272 cells against the budget of 200, and the ECO stage was not
-  run further. The last ECO sign-off is E17's, on the earlier RTL:
-  `SIGNOFF FAIL skua_apm_eco (not signed off): 23 passed; failed: routing,
-  drc, lvs; open: slack, clocks, electrical` (routing, DRC and LVS failed
-  only on pending rows that no longer held anything, since removed).
+- ECO revision, E19 (`make signoff-eco` at commit `0340d8e` on R22's
+  database): `SIGNOFF FAIL skua_apm_eco (not signed off): 26 passed;
+  failed: clocks, electrical; open: slack`. Clocks and electrical failed
+  only on pending rows of run E17 that no longer held anything, since
+  removed. `signoff run signoff/skua_apm_eco.toml --record` again on the
+  same database with those rows removed: `SIGNOFF OPEN skua_apm_eco (not
+  signed off): 28 passed; open: slack`. Of the project's own checks in
+  `make signoff-eco`, the IR drop share (VDD 1.633%, VSS 1.458%), the
+  floorplan and scan check, the scan shift simulation on the final netlist
+  (in `make eco`) and the four-state reset check on the patched RTL (`make
+  reset-x-eco`) passed, and the clock check failed (51.4 and 49.9 ps
+  against 30 ps).
+- ECO revision, E20 (`make signoff-eco` at commit `319f3fc`, a patch
+  generator that moved loads of the receive request to earlier nets): the
+  last repair round started from -290.7 ps at SS, against E19's -32.7 ps,
+  so the change was taken out again (`727b8aa`) and E20 was stopped
+  before its sign-off (`runs/eco_trial.rst`, E20).
 
 This is a flat block, so flat timing across a hierarchy does not apply.
 Release 1.0 has not been made: the ECO revision is not signed off, and no
@@ -146,23 +156,29 @@ Closed:
 - Static IR drop on the grid with M8 and M9 straps at 10.8 um: VDD 1.633%
   and VSS 1.459% in R22, within the block's 2% share of the 3% limit
   (`flow/check_ir_share.py`, in `make signoff-base`).
-- ECO revision, on the earlier RTL (E17): the frozen check, the cell
-  budget (165 of 200), the loaded failover bound (4,109 cycles against
-  4,628), bench, coverage, mutants, equivalence with the patched RTL's
-  synthesis, gate simulation, routing, DRC, LVS and power passed in E17's
-  sign-off.
+- ECO revision of the current RTL on R22's database (E19): the patch
+  generator puts the rule at the receive unit's bank request register,
+  which alone gives the patched function at all 9,120 endpoints (12
+  registers and 83 gates). Every sign-off check but setup passed: the
+  frozen check, the cell budget (106 of 200), hold (+3.16 ps at FF), clock slew,
+  port registers, slew and capacitance, the loaded failover bound (4,109
+  cycles against 4,628), bench, coverage, mutants, equivalence with the
+  patched RTL's synthesis, gate simulation, routing, DRC, LVS, IR drop
+  (VDD 1.633%, VSS 1.458%) and power (91.5 mW); so did the floorplan
+  check, the scan shift simulation and the four-state reset check of the
+  patched RTL.
 - Hand-off views of the base revision: `make views VIEWS=build/skua_apm`
   wrote R22's LEF abstract, Liberty (SS, TT, FF, one session each), SPEF of
   each corner and the SDC of both modes beside its netlist, database and
-  GDS (not committed); the ECO revision's were last written from E17's
-  database, of the earlier RTL.
+  GDS (not committed); the ECO revision's were written from E19's
+  database in the same way (not committed).
 - South-edge pin order: `doc/south_pins.csv`, written by `make pin-order`
   from R13's final database and written again unchanged from R15's,
   R17r's, R19's and R22's (604 pins, 151 a port).
 
 Open (each is listed in `signoff/pending` with its figure):
 - The project's clock check, both revisions: port registers 51.3 ps from
-  the mean at the slow corner in R22 (49.1 ps in R19, 49.2 ps in E17)
+  the mean at the slow corner in R22 and 51.4 ps in E19 (49.1 ps in R19)
   against the project's 30 ps; sign-off's own bound of 58.8 ps holds.
   Three attempts: clone and leaf bounds with long-feed buffers (R7 to R9,
   `runs/clock_gate_clones.rst`), a balance of the port register leaves at
@@ -170,19 +186,17 @@ Open (each is listed in `signoff/pending` with its figure):
   placement estimate's balance), and the same balance at global route (R12:
   stopped with EST-0104, whose cause is in `runs/clock_slew.rst`).
   `flow/skua_apm/port_leaves.tcl` is not in the flow.
-- The ECO revision of the current RTL: on R22's database the patch
-  generator's patch agrees with the patched synthesis at all 9,120
-  endpoints but has 12 registers and 260 gates, 272 cells against the 200
-  that may be added or moved (E17's on R19's database: 130). The new lane
-  RTL changes the base's synthesis around the receive grant and the bank
-  address selects, so that fewer base nets equal nets of the patched
-  synthesis and the patch copies larger cones (33 nets driven anew against
-  10). No ECO layout of the current RTL exists, so its slack, clocks,
-  electrical checks, IR drop and clock check are unmeasured; E17's misses
-  on the earlier RTL (setup -25.4 ps at SS, hold -13.2 ps at FF, clock slew
-  89.9 ps at TT, 3 pins over the slew limit) stand in `signoff/pending`.
-  The changes to the ECO stage described in `runs/eco_trial.rst` (E18t)
-  have still not run on a routed database.
+- Setup of the ECO revision: -33.1 ps at SS in E19, on 13 write-data
+  endpoints of the AV0, TPL0 and AV3 memories (149.7 ps in all). With the
+  rule at the request register, every load of the request sees the
+  lanes' late requests through the new grant, also the lane write grants
+  that select the write data, which need only the walker's turn. E20 gave
+  those loads earlier nets found by simulation and was worse once routed
+  (-290.7 ps before its last round), since 19 of the loads it moved were
+  inputs of the base's buffer trees, driven then by small new gates.
+  A patch that keeps the full function for the receive grant alone and
+  gives the lane grants the turn has not been tried. E19's layout is the
+  ECO revision's best routed database.
 - Testbench limits found with the same-pass case: the bench predicts the
   rule from `port_up` as it stands when it predicts, so a port change
   racing a writing lane is not predicted, and no run makes one beyond the
@@ -210,7 +224,7 @@ Open (each is listed in `signoff/pending` with its figure):
 
 A `make signoff` of both revisions from an empty build folder takes about
 7 hours on R19's machine (5 h 20 min for the base, and about 1 h 45 min
-for the ECO stage and its sign-off, E17), and more on a slower one (R21,
+for the ECO stage and its sign-off, E17; E19 took 1 h 52 min), and more on a slower one (R21,
 below), longer than one working session can hold with its records;
 release 1.0 needs that run from a clean checkout of one commit, and it has
 not been made. The ECO revision can be built only from a build folder that
@@ -223,7 +237,7 @@ repair rounds 1 to 4 in 67 min. On its build folder, the fifth round
 (threshold voltages) took 2 min, each form of the sixth round about 22 min
 (13 to 18 of them in the detailed route of its changed nets), the seventh
 round with fill, final report and GDS 8 min, and `make signoff-base` 14
-min. With the ECO revision (about 1 h 45 min in E17), a whole `make
+min. With the ECO revision (1 h 52 min in E19), a whole `make
 signoff` of the current flow would take about 6 h 45 min here.
 
 Run R19, `make signoff` in a clean clone of commit `d586cce` from an empty
@@ -249,10 +263,10 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks,
 the four-state reset check on the base revision's RTL and on the ECO
 revision's patched RTL, the flow through detailed placement, `signoff run
 --early` on the placed database, the floorplan and scan check, and the scan
-shift simulation on the placed netlist. It passed all seven steps in 17
-minutes in a clean clone, with an empty HOME, of commit `dd76939`, which
-has every RTL, flow, constraint and test file of the latest commit; the
-commits after it change only the README and the integration notes.
+shift simulation on the placed netlist. It passed all seven steps in 16
+minutes in a clean clone, with an empty HOME, of commit `319f3fc`. The
+commits after it take the patch generator back to its form of `0340d8e`,
+which CI does not run, and change only documents and records besides.
 
 ## Layout of the repository
 
